@@ -26,9 +26,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The outline is frozen with the RTL: 63% utilization of cells and macros over the
 # core, from the frozen netlist before scan flops replace the plain ones, at a height
 # of 1/1.5 of the width (593 rows of 4,456 sites). The core's upper corner lies 10 nm
-# beyond the last row and site, so that rounding keeps both counts.
-export DIE_AREA = 0 0 244.728 164.493
-export CORE_AREA = 2.052 2.160 242.686 162.280
+# beyond the last row and site, so that rounding keeps both counts. The die is the
+# block's outline for the chip, so it is 1.5:1 as well: the west and east margins
+# are about 3 um. The core's x offset is a multiple of 0.108 um, so that sites and
+# the M1 and M3 tracks keep their alignment.
+export DIE_AREA = 0 0 246.740 164.493
+export CORE_AREA = 3.024 2.160 243.658 162.280
 export POST_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_ROOT)/flow/pins.tcl
 export MACRO_ROWS_HALO_X = 1

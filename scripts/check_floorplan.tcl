@@ -28,13 +28,16 @@ close $config
 set core [$block getCoreArea]
 set ratio [expr {double([$core dx]) / [$core dy]}]
 verdict outline [expr {abs($ratio - 1.5) < 0.015}] [format "core %.2f x %.2f um, %.3f:1, wide side horizontal" [um [$core dx]] [um [$core dy]] $ratio]
+set die [$block getDieArea]
+set die_ratio [expr {double([$die dx]) / [$die dy]}]
+verdict die [expr {abs($die_ratio - 1.5) <= 0.003}] [format "die %.3f x %.3f um, %.4f:1, %.0f um2" [um [$die dx]] [um [$die dy]] $die_ratio [expr {[um [$die dx]] * [um [$die dy]]}]]
 
 # UTILIZATION
 set cells 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "CORE_WELLTAP"} { set area 0 }
+  if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} { lappend macros $inst }
   set cells [expr {$cells + $area}]
@@ -190,15 +193,17 @@ foreach net {VDD VSS} {
     }
   }
 }
+# Signal wiring is read from the DEF's NETS section, since odb gives Tcl no
+# walk over a wire's shapes.
 set signal_high 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getName] in {M8 M9}} { incr signal_high }
-  }
+set def_file [open $::env(LAYOUT_DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+  if {[string match "NETS *" $line]} { set in_nets 1; continue }
+  if {[string match "END NETS*" $line]} break
+  if {$in_nets} { incr signal_high [regexp -all {(?:ROUTED|NEW) M[89] } $line] }
 }
+close $def_file
 set straps [lsort [dict keys $supply_layers]]
 verdict layers [expr {$layers_ok && $signal_high == 0 && [lsearch $straps M9] >= 0 && [llength [lsearch -all -inline -not -regexp $straps {^M(1|2|8|9)$}]] == 0}] \
   "signals [dict get $settings MIN_ROUTING_LAYER]-[dict get $settings MAX_ROUTING_LAYER], $signal_high signal shapes on M8/M9, supply straps on $straps"
