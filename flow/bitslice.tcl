@@ -50,8 +50,11 @@ foreach inst [$block getInsts] {
 }
 
 # SITES
-# Vectors go to slots across the column in pipeline order; two vectors that
-# share a slot take the next free row of the slot.
+# Vectors go to slots across the column in pipeline order, and the accumulator's
+# vectors, which do not fit, fold back from the east end. Folding them onto the
+# west slots instead put the logit buffer's read and write buses and the
+# broadcast bus into the same west half of each lane, where global routing
+# overflowed. Two vectors that share a slot take the next free row of the slot.
 set sites [open $::env(RESULTS_DIR)/bitslice_sites.tsv w]
 puts $sites "lane\tinstance\tx_um\ty_um"
 set placed 0
@@ -66,7 +69,8 @@ dict for {lane entries} $bits {
   foreach entry [lsort -integer -index 1 $entries] {
     lassign $entry vector bit inst
     set index [lsearch -exact $slice_vectors $vector]
-    set slot [expr {$index % $slots}]
+    if {$index >= 2 * $slots} { error "bitslice: $vector needs a slot beyond the fold" }
+    set slot [expr {$index < $slots ? $index : 2 * $slots - 1 - $index}]
     set width [dict get $widths $vector]
     set row [expr {int(($bit + 0.5) * $rows / $width)}]
     for {set step 0} {$step < $rows} {incr step} {
