@@ -12,7 +12,7 @@ CI_LAYOUT_DATABASE ?= 5_route
 CI_PLACED_DEF = $(FLOW_DIR)/3_place.def
 
 CI_STEPS = model arith bench layout early floorplan equivalence
-SIGNOFF_STEPS = layout-final signoff floorplan-final scan-shift xprop equivalence-final
+SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop equivalence-final handoff
 
 # Every step runs even after an earlier one failed, so one run shows every miss.
 # $(1) steps, $(2) summary file
@@ -105,6 +105,12 @@ step-equivalence-final:
 # SIGN-OFF
 step-signoff: $(SIGNOFF_MEMORY_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(CI_THREADS)
+
+step-layout-checks:
+	$(MAKE) --no-print-directory layout-checks
+
+step-handoff:
+	$(MAKE) --no-print-directory handoff
 
 .PHONY: $(CI_STEPS:%=step-%) $(SIGNOFF_STEPS:%=step-%)
 

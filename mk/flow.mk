@@ -74,7 +74,7 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.key $(FLOW_DIR)/4_cts.def
 	$(LAYOUT_MAKE) do-route
 	$(call write_stage_def,5_route,$@)
 
-$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.key $(FLOW_DIR)/5_route.def
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds &: $(FLOW_DIR)/final.key $(FLOW_DIR)/5_route.def
 	$(LAYOUT_MAKE) do-finish do-gds
 	cp $(STAGE_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
 	$(call write_stage_def,6_final,$@)
