@@ -8,6 +8,7 @@
 # driver, out of the registers' bit-sliced columns.
 set ::hold_margin_ps 12.0
 set ::hold_margin_setup_ps 100.0
+set ::register_hold_margin_ps 8.0
 set ::hold_margin_nets {}
 
 proc memory_input_pins {} {
@@ -59,4 +60,13 @@ proc pad_port_and_memory_hold {} {
   set memories [find_timing_paths -to [memory_input_pins] -path_delay min \
     -group_path_count 5000 -endpoint_path_count 1 -slack_max $::hold_margin_ps]
   puts "hold margin: [pad_hold_paths $memories memory_hold] memory input paths padded"
+}
+
+# After routing, every other path keeps 8 ps as well. Flat timing of a block
+# inside a chip has read hold 4 to 6 ps worse than the block alone, and the
+# tree stage's 5 ps margin rests on global route parasitics.
+proc pad_register_hold {} {
+  set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max $::register_hold_margin_ps]
+  puts "hold margin: [pad_hold_paths $paths register_hold] register paths padded"
 }

@@ -1,7 +1,7 @@
 # HOLD ECO ON THE ROUTED DESIGN
 # Routed wires differ from the global routes by up to 10 ps of hold at the
 # memories' inputs, so the port and memory margins of the tree stage are taken
-# again on extracted parasitics. New buffers are legalized around the placed
+# again on extracted parasitics, with a margin for every other path too. New buffers are legalized around the placed
 # cells, and only the nets that they cut are routed again. A buffer in front of
 # one memory pin unloads the driver of the other bank's pin, which then gets
 # faster, so the round repeats until no path is left under the margin.
@@ -25,6 +25,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set ::hold_margin_nets {}
   global_route -start_incremental
   pad_port_and_memory_hold
+  pad_register_hold
   if {![llength $::hold_margin_nets]} {
     global_route -end_incremental
     puts "route eco: round $round found no path under the margin"
