@@ -903,18 +903,23 @@ standard cells, about 0.141 um2 a cell. So the core needs
    * - utilization at the floorplan
      - 24,343 / 38,526 = 63.2%
    * - core origin in the die
-     - (2.052, 2.160) um, a 2 um margin snapped to the site and row grid
+     - (3.024, 2.160) um, snapped to the row grid and to 0.108 um in x, where sites and
+       the M1 and M3 tracks meet
    * - die
-     - 244.73 x 164.49 um
+     - 246.74 x 164.49 um, 1.500:1, 40,587 um2 (the specification's goal is at most
+       40,600 um2)
 
 Scan flops raise the utilization to 66% and placement repair to 69%.
 
 RTL freeze
 ----------
 
-The outline is frozen at a die of 244.73 x 164.49 um and a core of 240.62 x 160.11 um
-with its origin at (2.052, 2.160) um. ``flow/config.mk`` gives both areas, so the
-layout keeps this outline whatever later netlists give at 63%.
+The outline is frozen at a core of 240.62 x 160.11 um. The die is the block's outline
+for the chip, so it is held to 1.5:1 as well: 246.74 x 164.49 um, with the core's
+origin at (3.024, 2.160) um, margins of about 3 um west and east and 2.2 um south and
+north. The first frozen die (244.73 x 164.49 um) was 1.488:1, and only its core was
+1.5:1. ``flow/config.mk`` gives both areas, so the layout keeps this outline whatever
+later netlists give at 63%, and the floorplan check holds both aspects.
 
 After the freeze an RTL change needs a reason from a run record, a review finding or a
 failing test, and the commit names it.
@@ -929,7 +934,7 @@ the south. The pins by edge and layer are listed in the integration notes
 (``doc/integration.rst``). The floorplan script sizes each region from its units'
 synthesized area at 65% local density and places every macro R0 on a 2.16 um grid in y,
 where rows and the M4 tracks of the macro pins meet. Coordinates below are in the die,
-from the run 001 floorplan.
+from the run 017 floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -940,29 +945,29 @@ from the run 001 floorplan.
      - y (um)
      - Contents
    * - West strip
-     - 2.05 to 10.05
-     - 2.16 to 161.19
+     - 3.02 to 11.02
+     - 2.16 to 162.27
      - hidden ingress and broadcast drivers, weight loader, sequencer, register file,
        ring node, synchronizers
    * - Lane band
-     - 10.05 to 113.73
-     - 2.16 to 161.19
+     - 11.02 to 114.70
+     - 2.16 to 162.27
      - 5 lane columns of 20.74 um, lane 0 at the west
    * - Weight banks of lane ``l``
-     - 14.04 + 20.74 ``l``, 16.72 wide
+     - 15.01 + 20.74 ``l``, 16.72 wide
      - 75.60 to 117.60 and 118.80 to 160.80
      - two 256x64 stacked at the top of the lane's column, pin channel on their west
    * - Statistics banks
-     - 117.72 to 134.44 and 138.46 to 155.18
+     - 122.69 to 139.41 and 147.42 to 164.14
      - 75.60 to 159.60
-     - two 256x128, each with a 4 um pin channel on its west
+     - two 256x128, each with an 8 um pin channel on its west
    * - Logit buffer
-     - 207.90 to 241.15
+     - 210.38 to 243.63
      - 2.16 to 86.16
      - one 256x256 in the south-east corner
    * - East logic
-     - 113.73 to 241.16
-     - 2.16 to 161.19, around the macros
+     - 114.70 to 243.66
+     - 2.16 to 162.27, around the macros
      - statistics unit, gradient unit, merge unit with its exp2 and log2
 
 The region edges follow from the macros:
@@ -974,16 +979,23 @@ The region edges follow from the macros:
   and the lower bank 42 um below that, each snapped on its own so that they never
   overlap.
 * The west strip is at its minimum width of 8 um, because its units need far less at 65%.
-* The east logic (6,556 um2 in run 001) has 13,656 um2 of room east of the lane band
-  beside the three macros and their channels, 48% against the 65% limit. The script
+* The east logic (6,868 um2 in run 017) has 13,363 um2 of room east of the lane band
+  beside the three macros and their channels, 51% against the 65% limit. The script
   warns when the east side grows past 65%.
+* A statistics bank has 384 data pins on its west edge, twice as many as a lane's bank
+  on the same height, so its channel is twice as wide (8 um).
 * Macro pins are on the west edge (M4). Each channel holds the macro's I/O registers and
   hold buffers. A 1 um hard blockage rings every macro.
 
 The broadcast bus runs west to east through the lane band, bit ``b`` on the same row in
 every lane, over about 104 um from the west strip to lane 4. Each lane's datapath
 registers stand in a bit-sliced column inside its strip, in the bus's bit order, placed
-by script before global placement.
+by script before global placement. The 18 register vectors take 12 slots of 1.62 um
+across the column in pipeline order, and the accumulator's six, which do not fit, fold
+back from the east end. The accumulator then follows the align and sum stage, and the
+logit buffer's read and write buses end in the middle of each lane. When the six wrapped
+onto the west slots, those buses and the broadcast rows crowded the same west half of
+each lane, where global routing overflowed (run 017).
 
 The cells fill 52% of the core beside the macros at placement, and global placement
 aims at 56% everywhere. At a 65% target it packed the lanes' datapath so densely that
@@ -1100,6 +1112,9 @@ Power grid
      - one strap over every memory supply pin row, of its net, 0.2 um wide, inside the
        memory's outline
      - the row's stacks to M9
+   * - M8 (in the halos)
+     - a vertical VSS bar in the halo on each side of a memory, at most 0.4 um wide
+     - the VSS straps of the core and of the memory on either side
 
 The rail-to-M8 stacks are split on M3 to M7, so they do not wall off vertical routing.
 Every 2 um pin channel holds both nets on M9 and keeps its rows. Signals route on M2 to
@@ -1110,6 +1125,16 @@ for the memories' stacks. Without the straps over the memories, the cells in the
 band could only be fed sideways through M9 and down from below the band, which gave
 the worst drop of the first routed layout (4.07% on VSS, run 012). The memory straps
 are added after the grid by ``flow/pdn_memory_straps.tcl``.
+
+The core's straps and the memory straps still both stop at the 1 um halo, so the rows
+beside the memories drew VSS down the M9 straps from below the memory stacks. The worst
+VSS point of run 016 (1.80%) was a clock buffer west of lane 0's upper bank, about 25 um
+from the nearest VSS bump column. Only one net can cross a halo on M8, since the straps
+of both nets end there at 0.27 um intervals. The same script therefore adds a VSS bar in
+each halo, kept 0.08 um from the last VDD shape and 0.1 um from the memory's VDD straps,
+and at most 0.4 um wide, because M8 needs 0.5 um of spacing beside metal 0.5 um wide.
+VSS is the bridged net because the array's west column is VDD, so VSS is the rail far
+from its bumps on the west side.
 
 Drop analysis
 ~~~~~~~~~~~~~
