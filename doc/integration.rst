@@ -2,8 +2,8 @@
 xent_shard integration
 =========================
 
-xent_shard is delivered as a flat hard block of 244.73 x 164.49 um on ASAP7, clocked at
-1.05 GHz, with ``LANES = 5``. These notes are for the chip team that places it beside a
+xent_shard is delivered as a flat hard block of 246.74 x 164.49 um (1.5:1) on ASAP7,
+clocked at 1.05 GHz, with ``LANES = 5``. These notes are for the chip team that places it beside a
 tensor cluster and the collective engine. Port behaviour is in the interface
 specification, and the derivation of the outline, the grid and the budgets is in the
 specification.
@@ -13,7 +13,10 @@ Views
 =====
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final routed
-layout, and checks each one (``build/handoff/checks.txt``).
+layout, and checks each one (``build/handoff/checks.txt``). It builds the layout first
+when the build folder holds none, and ``make signoff`` runs it on the same build as the
+sign-off. The figures in these notes come from the layout of run 017 and its whole
+sign-off run ``full9``.
 
 .. list-table::
    :header-rows: 1
@@ -33,6 +36,9 @@ layout, and checks each one (``build/handoff/checks.txt``).
      - ``xent_shard_ss.lib``, ``xent_shard_tt.lib``, ``xent_shard_ff.lib``
    * - SDC by mode
      - ``xent_shard_func.sdc``, ``xent_shard_shift.sdc``
+   * - slice placement script
+     - ``flow/bitslice.tcl`` in the repository, with its sites file
+       ``bitslice_sites.tsv`` from the flow's results folder
 
 The project's own SDC files (``constraints/``) set the port budgets against the mean
 clock arrival through a procedure of the sign-off tools. The hand-off SDC files are
@@ -48,26 +54,54 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 26 30 30
+   :widths: 14 30 28 28
 
    * - Clock
      - Period
      - Root
-     - Insertion delay (SS, run 016)
+     - Pin
    * - ``clk``
      - 0.952 ns in ``func``, 10 ns in ``shift``
-     - pin at the middle of the south edge, M5
-     - 139 to 157 ps at the free registers, 160 to 174 ps behind the clock gates
-       and at the memories
+     - pin at the middle of the south edge
+     - M5
    * - ``ring_clk``
      - 10 ns, asynchronous to ``clk``
      - south edge
-     - 56 to 58 ps
+     - M5
 
-The mean ``clk`` arrival at the port registers is 242 ps at SS, 177 ps at TT and 141 ps
-at FF, and no port register is more than 9 ps from it (sign-off run ``full8``). The
-memory clock pins hang on the register tree, so the block has no separate macro tree to
-balance against.
+Insertion delay and skew over every clock pin, memories included, from extracted
+parasitics (``make layout-checks`` on the layout of run 017):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - ``clk`` insertion
+     - ``clk`` skew
+     - ``ring_clk`` insertion
+     - ``ring_clk`` skew
+   * - SS
+     - 174.7 ps
+     - 34.1 ps
+     - 58.1 ps
+     - 3.5 ps
+   * - TT
+     - 127.2 ps
+     - 23.4 ps
+     - 42.9 ps
+     - 2.6 ps
+   * - FF
+     - 100.6 ps
+     - 17.9 ps
+     - 34.2 ps
+     - 2.0 ps
+
+The mean ``clk`` arrival at the port registers, counted from the clock pin with the
+sign-off's input transition, is 251 ps at SS, 184 ps at TT and
+145 ps at FF, and no port register is more than 15 ps from it
+(sign-off run ``full9``). The memory clock pins hang on the register tree, so the
+block has no separate macro tree to balance against.
 
 Every port register is clocked from the block's own tree, and there is no retiming stage
 at the boundary. A neighbour that launches from or captures on the same ``clk`` root
@@ -125,8 +159,11 @@ uncertainty is 30 ps and hold uncertainty 10 ps, with 5% early and late derates.
 Every budget applies to inputs and outputs alike, with a minimum of 0 for hold.
 
 
-Pin edges
-=========
+Outline and pins
+================
+
+The die is 246.74 x 164.49 um, 40,587 um2, with its origin at (0, 0). The core is
+240.62 x 160.11 um at (3.024, 2.160) um. Every pin lies on the die edge.
 
 .. list-table::
    :header-rows: 1
@@ -161,12 +198,76 @@ row. M8 and M9 carry no signals, and signals route on M2 to M7.
 
 The grid was analysed with bumps 50 um apart for each net, the ``VSS`` columns 25 um
 from the ``VDD`` columns, and every bump whose 16 um pad lies over the die, the array
-centred on the die (10 columns from x = 9.9 um, rows at y = 32.2, 82.2 and 132.2 um).
-Each bump feeds the M9 straps under its pad. The memories count their specified power
-(1.0, 1.6 and 2.8 mW). At the workload's 57.8 mW the static drop is 1.25% on ``VDD`` and
-1.80% on ``VSS`` against the block's share of 2% (14 mV at the typical 0.7 V, sign-off
-run ``full8``). A chip whose bumps stand elsewhere over the block must analyse the drop
-again.
+centred on the die: 10 columns, ``VDD`` first, from x = 10.9 um, and rows at y = 32.2,
+82.2 and 132.2 um. Each bump feeds the M9 straps under its pad, at the bump's height
+(the feed points are listed under ``[power]`` in ``signoff/xent_shard.toml``). The
+memories count their specified power (1.0, 1.6 and 2.8 mW). At the workload's 57.9
+mW the static drop is 1.45% on ``VDD`` and 0.78% on ``VSS``, of the block's share
+of 2% (14 mV at the typical 0.7 V, sign-off run ``full9``). A chip whose bumps stand
+elsewhere over the block must analyse the drop again.
+
+
+Hold margins
+============
+
+The layout keeps more hold slack than the sign-off's zero on three kinds of path, each
+measured on the flow's own extraction at FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Paths
+     - Margin
+     - Why
+   * - from input ports
+     - 12 ps
+     - the chip times them again against the neighbour's launch
+   * - into the memories
+     - 12 ps
+     - the memories' timing views are typical only
+   * - every other path
+     - 8 ps after routing, 5 ps at the tree stage
+     - flat timing inside a chip reads hold a few ps worse than the block alone
+
+The worst hold in sign-off run ``full9`` is +7.7 ps at FF, on
+a scan link from the weight loader's fill address into lane 0's align and sum stage.
+
+
+Memory timing views
+===================
+
+The kit's memory views are typical only, and serve every corner. Sign-off therefore
+marks every path into or out of a memory as an estimate, and the hand-off Liberty models
+rest on the same views for the arcs through the memories' input registers and read
+data. That covers the weight banks' fill and read paths, the statistics banks and the
+logit buffer. Their setup and hold figures in these notes and in the sign-off report are
+estimates. The 12 ps hold margin at the memory inputs is kept for this reason.
+
+
+Slice placement script
+======================
+
+``flow/bitslice.tcl`` places each lane's datapath registers in bit-sliced columns.
+It runs in the flow's hook before global placement (``PRE_GLOBAL_PLACE_TCL``), after
+the floorplan has placed the memories and swapped in the scan flops. It reads:
+
+* the register names of the netlist, ``g_lane[l].u_lane.VECTOR[b]``, for the 18 vectors
+  that it lists in pipeline order (scan flops, ``SDFH*``);
+* the lane pitch, from the lower weight banks of the floorplan: a lane's column starts
+  4 um west of its bank and reaches the next lane's column;
+* the rows of the broadcast bus: a vector of ``W`` bits puts bit ``b`` at the height
+  ``(b + 0.5) / W`` of the lane band below the banks, so bit ``b`` of every vector of
+  equal width lies on one row in every lane.
+
+Vectors take slots 1.62 um apart across the column in pipeline order, and those beyond
+the twelfth fold back from the east end. The script sets each register FIRM and writes
+its site to ``bitslice_sites.tsv`` (lane, instance, x and y in um) in the results
+folder. The placement hook releases the registers for legalization, and the tree stage
+sets them FIRM again from the sites file, so that hold and timing repair move other
+cells around them. ``scripts/bitslice_share`` measures the figure: the share of each
+lane's registers within 2 um of their site in the final DEF, at least 95% a lane. The
+layout of run 017 keeps 100% in every lane.
 
 
 Resets
@@ -279,3 +380,17 @@ collective engine must:
 
 The interface specification gives each rule in full and the merge latency that follows
 (at most 40 cycles from the last peer flit to ``link_lse_valid``).
+
+
+Known weaknesses
+================
+
+* Global routing of run 017 ends 27 tracks over the router's adjusted
+  capacity, in the lane band and over the statistics banks. Detailed routing ends with
+  no violation, and sign-off's routing and DRC checks pass.
+* The memories' timing views are typical only (see above), so every figure on a path
+  through a memory is an estimate.
+* The gradient port sends at most one beat every 2 cycles (interface specification,
+  gradient port).
+* A chip whose bumps stand elsewhere over the block must analyse the static drop again
+  (see Power).

@@ -1150,7 +1150,8 @@ its specified figure. Logic power comes from the workload's switching activity.
 Each rail is fed at bumps 50 um apart in both directions, with the VSS columns 25 um
 from the VDD columns, so the columns alternate VDD and VSS every 25 um. The block takes
 every bump whose 16 um pad lies wholly over the die, with the array centred on the
-die: 10 columns (5 per rail) from x = 9.9 um and 3 rows at y = 32.2, 82.2 and 132.2 um.
+die: 10 columns (5 per rail), VDD first, from x = 10.9 um and 3 rows at y = 32.2, 82.2
+and 132.2 um.
 A bump feeds every M9 strap of its net under its pad, at the bump's height
 (``scripts/power_sources.py`` writes the feed points from the routed DEF). The static
 drop limit is 2% of the supply, 14 mV at the typical corner's 0.7 V.
@@ -1191,14 +1192,19 @@ drop limit is 2% of the supply, 14 mV at the typical corner's 0.7 V.
      - 1.25%
      - 1.80%
      - sign-off
+   * - the layout of run 017, on the 1.5:1 die with VSS bars in the memory halos
+     - 1.45%
+     - 0.78%
+     - sign-off
 
 The own analysis is the same solver on the same layout with the same layer
 resistances and instance power as the sign-off run, with the grid changed in the
-database. The last three rows are the sign-off runs of
-``runs/014-second-whole-sign-off.rst``, ``runs/015-memory-clock-and-hold-eco.rst`` and
-``runs/016-placement-density.rst``, at 57.5 to 57.8 mW of workload power, of which
-16.1 mW is the memories'. The worst ``VSS`` point of run 016 is a clock tree buffer in
-lane 0's pin channel.
+database. The last four rows are the sign-off runs of
+``runs/014-second-whole-sign-off.rst``, ``runs/015-memory-clock-and-hold-eco.rst``,
+``runs/016-placement-density.rst`` and ``runs/017-die-aspect-and-closure.rst``, at 57.5
+to 57.9 mW of workload power, of which 16.1 mW is the memories'. The worst ``VSS``
+point of run 016 was a clock tree buffer in lane 0's pin channel, which the VSS bars
+now join to the memory straps; the worst point of run 017 is a clock tree buffer in lane 4's pin channel on ``VDD`` (1.45%), and on ``VSS`` a leaf buffer below lane 1's lower bank (0.78%).
 
 
 Protocol models

@@ -15,3 +15,4 @@ run,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_um2,note
 014-second-whole-sign-off,signoff,5,42.4,0,+2.6 ps at FF (sign-off); 0 violations,104,0,26827,whole sign-off: every check passes; drop 1.44% VDD and 1.45% VSS; power 57.5 mW
 015-memory-clock-and-hold-eco,signoff,5,31.7,0,+6.9 ps at FF (sign-off); 0 violations,103,0,26684,memory clock buffers BUFx12; 12 ps hold margin on memory inputs at the tree stage and by ECO after routing; skew 36.9 ps at SS; whole sign-off passes
 016-placement-density,signoff,5,35.3,0,+5.5 ps at FF (sign-off); 0 violations,35,0,26788,placement target density 56%; ECO rounds repeat until no port or memory path is under 12 ps; skew 35.3 ps at SS; drop 1.80% VSS; whole sign-off passes
+017-die-aspect-and-closure,signoff,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,die 1.5:1 (246.74 x 164.49 um); accumulator slice columns folded from the east; VSS bars across memory halos; 8 ps routed hold margin on every path; drop 1.45% VDD and 0.78% VSS; whole sign-off passes

@@ -1,16 +1,16 @@
 name,figure,value
 xent_shard,bench_lane_macs_per_cycle,4
 xent_shard,bench_merge_latency_cycles,37
-xent_shard,cell_area_um2,13952.6
+xent_shard,cell_area_um2,13924
 xent_shard,core_area_um2,38526.3
-xent_shard,die_area_um2,40256
+xent_shard,die_area_um2,40587
 xent_shard,excepted_endpoints,496
 xent_shard,exceptions,14
-xent_shard,hold_slack_ns,0.005483
+xent_shard,hold_slack_ns,0.007668
 xent_shard,max_delays_ns,0.952
 xent_shard,period_ns,0.952
-xent_shard,power_mw,57.7962
-xent_shard,setup_slack_ns,0.035313
+xent_shard,power_mw,57.8968
+xent_shard,setup_slack_ns,0.034817
 xent_shard,synth_cells,83418
 xent_shard,timed_endpoints,69144
-xent_shard,wire_length_um,658618
+xent_shard,wire_length_um,652066
