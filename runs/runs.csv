@@ -16,3 +16,4 @@ run,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_um2,note
 015-memory-clock-and-hold-eco,signoff,5,31.7,0,+6.9 ps at FF (sign-off); 0 violations,103,0,26684,memory clock buffers BUFx12; 12 ps hold margin on memory inputs at the tree stage and by ECO after routing; skew 36.9 ps at SS; whole sign-off passes
 016-placement-density,signoff,5,35.3,0,+5.5 ps at FF (sign-off); 0 violations,35,0,26788,placement target density 56%; ECO rounds repeat until no port or memory path is under 12 ps; skew 35.3 ps at SS; drop 1.80% VSS; whole sign-off passes
 017-die-aspect-and-closure,signoff,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,die 1.5:1 (246.74 x 164.49 um); accumulator slice columns folded from the east; VSS bars across memory halos; 8 ps routed hold margin on every path; drop 1.45% VDD and 0.78% VSS; whole sign-off passes
+018-release-1.0,signoff,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,fresh clone of 6d583e2: make signoff 8 of 8 steps; record equal to full9; make handoff 13 checks; signoff --release passes
