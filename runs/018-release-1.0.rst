@@ -61,7 +61,7 @@ The own scripts in the same run printed, among their lines:
    SCAN SHIFT PASS                                                20 chains
    rtl: XPROP PASS
    synth: XPROP PASS
-   Verdict: EQUIVALENT (exit 0)                                   final netlist and RTL
+   equivalence-final: the final netlist equals the RTL (exit 0)
 
 The hand-off checks of ``make handoff``:
 
