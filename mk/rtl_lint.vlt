@@ -38,3 +38,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/lane.sv" -match "*step_tag*"
 // The hidden bit of a rounded or normalized significand is implied
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane_accumulate.sv" -match "*incremented*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/gradient_round.sv" -match "*stage2_normalized*"
+
+// Each accumulator word loads on a gated clock of its own; the bits keep one vector name for the slice placement
+lint_off -rule MULTIDRIVEN -file "*rtl/lane_accumulate.sv" -match "*acc_q*"

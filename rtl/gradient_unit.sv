@@ -5,6 +5,8 @@ module gradient_unit #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
+  input  logic         clock_enable,
 
   input  logic         row_valid,
   output logic         row_ready,
@@ -46,6 +48,18 @@ module gradient_unit #(
 
   localparam logic [31:0] MINUS_256 = 32'hC3800000;
 
+  // CLOCK GATE
+  // The unit runs only in a gradient pass. The registered grad_ready stays on the free
+  // clock, as a port register.
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (reset || clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // ROW CAPTURE
   logic        busy;
   logic [4:0]  step;
@@ -63,7 +77,7 @@ module gradient_unit #(
   assign row_ready = !busy && row_gradient && fifo_room;
   assign accept    = row_valid && row_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       busy <= 1'b0;
       step <= '0;
@@ -80,7 +94,7 @@ module gradient_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (accept) begin
       for (int lane = 0; lane < LANES; lane++)
         logit[lane] <= row_logits[32*lane +: 32];
@@ -101,7 +115,7 @@ module gradient_unit #(
   assign gradient_bank_ce   = busy && (step == 5'(AT_READ));
   assign gradient_bank_addr = token;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (busy && step == 5'(AT_ROW)) begin
       lse         <= exchange_bank_rdata[127:96];
       label_logit <= exchange_bank_rdata[95:64];
@@ -117,7 +131,7 @@ module gradient_unit #(
   logic        label_in_group;
   logic        label_in_shard;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     group_base    <= 19'(cfg_shard_base) + 19'(group) * 19'(LANES);
     shard_columns <= 19'(cfg_groups) * 19'(LANES) - 19'(LANES) + 19'(cfg_last_lanes);
     label_offset  <= 19'(label) - group_base;
@@ -133,7 +147,7 @@ module gradient_unit #(
 
   assign request_lane = 3'(step - 5'(AT_LANE));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       gradient_exp2_valid <= 1'b0;
     else
@@ -142,7 +156,7 @@ module gradient_unit #(
 
   // Lane numbers past LANES - 1 hold the operand rather than read past the array. An
   // empty lane asks for exp2(-256 - 0), which is +0.0, so its gradient is +0.0.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     gradient_exp2_b <= lse;
     for (int lane = 0; lane < LANES; lane++) begin
       if (request_lane == 3'(lane)) begin
@@ -164,7 +178,7 @@ module gradient_unit #(
 
   assign onehot = label_in_group && (label_offset[2:0] == result_lane);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset || accept)
       result_lane <= '0;
     else if (gradient_exp2_done)
@@ -172,13 +186,13 @@ module gradient_unit #(
   end
 
   gradient_round u_round (
-    .clk            (clk),
+    .clk            (gated_clk),
     .in_probability (gradient_exp2_result),
     .in_onehot      (onehot),
     .out_gradient   (gradient)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       round_valid <= '0;
     else
@@ -198,7 +212,7 @@ module gradient_unit #(
   assign negated_label = (~|label_logit[30:23]) ? 32'd0 : {!label_logit[31], label_logit[30:0]};
 
   fp32_add #(.LATENCY(ADD_LATENCY)) u_loss_add (
-    .clk       (clk),
+    .clk       (gated_clk),
     .reset     (reset),
     .in_valid  (busy && step == 5'(AT_LOSS)),
     .in_a      (lse),
@@ -207,7 +221,7 @@ module gradient_unit #(
     .out_sum   (loss_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (loss_done)
       loss <= label_in_shard ? loss_sum : 32'd0;
   end
@@ -225,7 +239,7 @@ module gradient_unit #(
   assign lane       = round_lane[ROUND_LATENCY];
   assign beat_full  = lane_ready && (lane[1:0] == 2'd3 || lane == 3'(LANES - 1));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (lane_ready) begin
       if (lane[1:0] == 2'd0)
         beat <= {48'd0, gradient};
@@ -235,7 +249,7 @@ module gradient_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       loss_pending <= 1'b0;
     else if (beat_full && lane == 3'(LANES - 1) && group_last)
@@ -273,7 +287,7 @@ module gradient_unit #(
 
   assign fifo_room = (4'(FIFO_DEPTH) - fifo_count) >= 4'(BEATS + 1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       fifo_read  <= '0;
       fifo_write <= '0;
@@ -287,7 +301,7 @@ module gradient_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (fifo_push)
       fifo[fifo_write] <= fifo_push_data;
   end
@@ -307,13 +321,18 @@ module gradient_unit #(
   assign next_beat = taken ? fifo[fifo_read + 3'd1] : fifo[fifo_read];
 
   always_ff @(posedge clk) begin
+    if (reset)
+      ready_in <= 1'b0;
+    else
+      ready_in <= grad_ready;
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
-      ready_in   <= 1'b0;
       grad_valid <= 1'b0;
       waiting    <= 1'b0;
       pass_done  <= 1'b0;
     end else begin
-      ready_in   <= grad_ready;
       waiting    <= grad_valid;
       grad_valid <= show;
       pass_done  <= taken && grad_last;
@@ -322,14 +341,14 @@ module gradient_unit #(
 
   // grad_last is a control output, so it stays low between beats rather than follow
   // whatever an empty FIFO slot holds.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       grad_last <= 1'b0;
     else if (!grad_valid)
       grad_last <= show && next_beat[64];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!grad_valid)
       grad_data <= next_beat[63:0];
   end

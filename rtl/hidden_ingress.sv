@@ -2,6 +2,8 @@
 module hidden_ingress (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
+  input  logic        clock_enable,
 
   input  logic        hid_valid,
   output logic        hid_ready,
@@ -40,6 +42,17 @@ module hidden_ingress (
   output logic        bcast_bank
 );
 
+  // CLOCK GATE
+  // The ingress runs only in a pass. Outside one its port is closed.
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (reset || clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   logic        beat_valid;
   logic        beat_ready;
   logic [63:0] beat_data;
@@ -50,7 +63,7 @@ module hidden_ingress (
   logic intake_open;
 
   skid_buffer #(.WIDTH(64 + 17 + 1 + 4)) u_skid (
-    .clk       (clk),
+    .clk       (gated_clk),
     .reset     (reset),
     .open      (intake_open),
     .in_valid  (hid_valid),
@@ -103,7 +116,7 @@ module hidden_ingress (
   assign stream_backlog = stream_issued - stream_consumed;
   assign group_allowed  = !prefetch_busy && stream_backlog <= {2'd0, previous_streamed};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       stream_issued     <= 3'd0;
       previous_streamed <= 1'b0;
@@ -116,7 +129,7 @@ module hidden_ingress (
   // WEIGHT BANK
   logic read_bank;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       read_bank <= 1'b0;
     else if (issue && last_token && last_word && last_group)
@@ -142,7 +155,7 @@ module hidden_ingress (
   assign drop  = beat_valid && !running && (!beat_first || (pass_armed && !pass_match));
   assign beat_ready = issue || drop;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       running      <= 1'b0;
       token        <= 2'd0;
@@ -168,7 +181,7 @@ module hidden_ingress (
   end
 
   // EVENTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       pass_start      <= 1'b0;
       pass_input_done <= 1'b0;
@@ -187,7 +200,7 @@ module hidden_ingress (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (issue) begin
       prefetch_index       <= last_group ? 6'd0 : group + 6'd1;
       group_end_index      <= group;
@@ -198,14 +211,14 @@ module hidden_ingress (
   end
 
   // BROADCAST
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       bcast_valid <= 1'b0;
     else
       bcast_valid <= issue;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (issue) begin
       bcast_data        <= beat_data;
       bcast_token       <= token;

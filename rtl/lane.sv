@@ -2,6 +2,7 @@
 module lane (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        bcast_valid,
   input  logic [63:0] bcast_data,
@@ -63,7 +64,18 @@ module lane (
       fill_valid_q <= fill_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // A lane takes a fill word at most one cycle in five, so the fill registers load
+  // only on the lane's own words.
+  logic fill_clk;
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     fill_bank_q <= fill_bank;
     fill_addr_q <= fill_addr;
     fill_data_q <= fill_data;
@@ -116,8 +128,20 @@ module lane (
       read_pending_q <= read_word;
   end
 
+  logic weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (read_pending_q),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
   always_ff @(posedge clk) begin
     pending_bank_q <= read_bank_q;
+  end
+
+  always_ff @(posedge weight_clk) begin
     if (read_pending_q)
       weight_q <= bank_data[pending_bank_q];
   end
@@ -206,6 +230,7 @@ module lane (
   lane_accumulate u_accumulate (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .early_token       (early_tag[4:3]),
     .early_first_word  (early_tag[2]),
     .early_first_slice (early_tag[0]),

@@ -2,6 +2,7 @@
 module lane_accumulate (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic [1:0]  early_token,
   input  logic        early_first_word,
@@ -40,7 +41,16 @@ module lane_accumulate (
   // START VALUES
   logic [3:0][31:0] prefetch_q;
 
-  always_ff @(posedge clk) begin
+  logic prefetch_clk;
+
+  clock_gate u_prefetch_gate (
+    .clk         (clk),
+    .enable      (prefetch_valid),
+    .test_enable (scan_en),
+    .gated_clk   (prefetch_clk)
+  );
+
+  always_ff @(posedge prefetch_clk) begin
     if (prefetch_valid)
       prefetch_q[prefetch_token] <= prefetch_value;
   end
@@ -53,9 +63,24 @@ module lane_accumulate (
   logic             round_valid_q;
   logic [1:0]       round_token_q;
 
-  always_ff @(posedge clk) begin
-    if (round_valid_q)
-      acc_q[round_token_q] <= rounded_value;
+  // Four tokens take turns, so each accumulator loads at most one cycle in four and
+  // has a gate of its own. Its load is decoded a stage early, as a register.
+  logic [3:0] acc_load_q;
+
+  for (genvar j = 0; j < 4; j++) begin : g_acc
+    logic acc_clk;
+
+    clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (acc_load_q[j]),
+      .test_enable (scan_en),
+      .gated_clk   (acc_clk)
+    );
+
+    always_ff @(posedge acc_clk) begin
+      if (acc_load_q[j])
+        acc_q[j] <= rounded_value;
+    end
   end
 
   // ALIGN
@@ -200,11 +225,19 @@ module lane_accumulate (
   logic [25:0] round_q;
   logic [10:0] round_exponent_q;
 
+  logic result_load_q;
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       round_valid_q <= 1'b0;
-    else
+      acc_load_q    <= '0;
+      result_load_q <= 1'b0;
+    end else begin
       round_valid_q <= add_valid_q;
+      for (int j = 0; j < 4; j++)
+        acc_load_q[j] <= add_valid_q && add_token_q == 2'(j);
+      result_load_q <= add_valid_q && add_last_q;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -257,8 +290,17 @@ module lane_accumulate (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (round_valid_q && round_last_q)
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (result_load_q)
       result_q <= rounded_value;
   end
 

@@ -4,6 +4,8 @@ module logit_buffer #(
 ) (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
+  input  logic                clock_enable,
 
   input  logic [8:0]          cfg_tokens,
   input  logic [11:0]         cfg_groups,
@@ -38,6 +40,17 @@ module logit_buffer #(
   output logic                row_pass_last
 );
 
+  // CLOCK GATE
+  // The registers run only in a pass. The memory stays on the free clock.
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (reset || clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // GROUPS AWAITING RESULTS
   // Results arrive a fixed pipeline depth after a group's last beat, so two entries cover
   // the group in flight and the one behind it.
@@ -48,7 +61,7 @@ module logit_buffer #(
 
   assign result_last = result_valid && result_token == 2'd3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       pending_valid <= 2'b00;
     end else begin
@@ -62,7 +75,7 @@ module logit_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (result_last) begin
       pending_index[0]    <= pending_valid[1] ? pending_index[1] : group_end_index;
       pending_streamed[0] <= pending_valid[1] ? pending_streamed[1] : group_end_streamed;
@@ -85,14 +98,14 @@ module logit_buffer #(
   logic [255:0] write_data;
   logic         write_streamed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       write_valid <= 1'b0;
     else
       write_valid <= result_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (result_valid) begin
       write_row      <= {pending_index[0], result_token};
       write_data     <= 256'(result_values);
@@ -107,7 +120,7 @@ module logit_buffer #(
 
   assign prefetch_busy = prefetch_left != 3'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       prefetch_left <= 3'd0;
     else if (prefetch_request)
@@ -116,7 +129,7 @@ module logit_buffer #(
       prefetch_left <= prefetch_left - 3'd1;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (prefetch_request)
       prefetch_group <= prefetch_index;
   end
@@ -135,7 +148,7 @@ module logit_buffer #(
   assign slot_free  = !row_valid && !stream_in_flight;
   assign last_token = {1'b0, stream_token} == cfg_tokens - 9'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       stream_written <= 9'd0;
     else
@@ -178,14 +191,14 @@ module logit_buffer #(
   );
 
   // PREFETCH OUT
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       prefetch_valid <= 1'b0;
     else
       prefetch_valid <= prefetch_read;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (prefetch_read)
       prefetch_token <= 2'(3'd4 - prefetch_left);
   end
@@ -199,7 +212,7 @@ module logit_buffer #(
   logic [2:0]  label_write;
   logic [2:0]  label_read;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       label_write <= 3'd0;
       label_read  <= 3'd0;
@@ -211,13 +224,13 @@ module logit_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (label_valid)
       labels[label_write] <= label_value;
   end
 
   // ROW STREAM
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       stream_in_flight <= 1'b0;
       row_valid        <= 1'b0;
@@ -240,7 +253,7 @@ module logit_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (stream_in_flight) begin
       row_logits <= port_read_data;
       row_label  <= labels[label_read];

@@ -7,6 +7,8 @@ module merge_unit #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
+  input  logic         clock_enable,
 
   input  logic [8:0]   cfg_tokens,
   input  logic         exchange_start,
@@ -71,6 +73,18 @@ module merge_unit #(
     rx_data_in <= link_rx_data;
   end
 
+  // CLOCK GATE
+  // Outside the exchange window only the port registers, the credit count and the
+  // phase run.
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (reset || clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // EXCHANGE CONTROL
   logic        abort;
   logic        phase;
@@ -91,15 +105,20 @@ module merge_unit #(
   assign last_lse_write = lse_write && (lse_count + 9'd1 == token_count);
 
   always_ff @(posedge clk) begin
+    if (reset)
+      phase <= 1'b0;
+    else
+      phase <= !phase;
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       exchange_active        <= 1'b0;
       exchange_done_pulse    <= 1'b0;
       exchange_aborted_pulse <= 1'b0;
-      phase                  <= 1'b0;
       readout_pointer        <= '0;
       lse_count              <= '0;
     end else begin
-      phase                  <= !phase;
       exchange_done_pulse    <= 1'b0;
       exchange_aborted_pulse <= 1'b0;
       if (!exchange_active) begin
@@ -124,7 +143,7 @@ module merge_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (exchange_start && !exchange_active) begin
       token_count <= cfg_tokens;
       grant_limit <= 11'({cfg_tokens, 3'b000} - {3'b000, cfg_tokens});
@@ -134,7 +153,7 @@ module merge_unit #(
   // FOLDS IN FLIGHT
   logic [AT_WRITE:1] fold_valid;                // fold read d cycles ago
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset || abort)
       fold_valid <= '0;
     else
@@ -165,7 +184,7 @@ module merge_unit #(
   assign buffer_push = rx_valid_in && exchange_active && !(fold_issue && !head_valid);
 
   merge_rx_buffer #(.WIDTH(72)) u_rx_buffer (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .flush      (abort || !exchange_active),
     .push       (buffer_push),
@@ -184,7 +203,7 @@ module merge_unit #(
   assign grants_after_leave = grants_outstanding - {1'b0, fold_issue};
   assign grant = exchange_active && !abort && (grants_total < grant_limit) && (grants_after_leave != 2'd2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset || !exchange_active || abort) begin
       grants_outstanding <= '0;
       link_rx_credit     <= 1'b0;
@@ -194,7 +213,7 @@ module merge_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset || !exchange_active)
       grants_total <= '0;
     else if (grant)
@@ -210,7 +229,7 @@ module merge_unit #(
   logic [TAG_STAGES-1:0]      tag_match;
 
   spaced_delay_line #(.WIDTH(8), .DEPTH(AT_WRITE)) u_tag_line (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (fold_issue),
     .in_data    (candidate_token),
@@ -240,7 +259,7 @@ module merge_unit #(
       tx_credits <= tx_credits + {8'd0, tx_credit_in} - {8'd0, readout_issue};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       readout_read  <= 1'b0;
       link_tx_valid <= 1'b0;
@@ -250,7 +269,7 @@ module merge_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     readout_token <= readout_pointer[7:0];
     if (readout_read)
       link_tx_data <= {readout_token, exchange_bank_rdata[31:0], exchange_bank_rdata[63:32]};
@@ -280,12 +299,12 @@ module merge_unit #(
   logic        any_nan;
   logic [2:0]  row_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (fold_issue)
       issued_flit <= candidate_flit[63:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (fold_valid[AT_CAPTURE]) begin
       captured_max   <= exchange_bank_rdata[31:0];
       captured_sum   <= exchange_bank_rdata[63:32];
@@ -342,7 +361,7 @@ module merge_unit #(
   logic        fold_final;
   logic [2:0]  fold_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (fold_valid[AT_COMPARE]) begin
       fold_large_max <= row_larger ? row_max : flit_max;
       fold_small_max <= row_larger ? flit_max : row_max;
@@ -365,7 +384,7 @@ module merge_unit #(
   logic        exp2_done;
 
   exp2_unit u_exp2 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (fold_valid[AT_EXP2]),
     .in_a       (fold_small_max),
@@ -375,7 +394,7 @@ module merge_unit #(
   );
 
   spaced_delay_line #(.WIDTH(64), .DEPTH(EXP2_LATENCY)) u_sum_line (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (fold_valid[AT_EXP2]),
     .in_data    ({fold_big_sum, fold_small_sum}),
@@ -392,7 +411,7 @@ module merge_unit #(
   logic                     fma_done;
 
   spaced_delay_line #(.WIDTH(ROW_TAG_WIDTH), .DEPTH(AT_LOG2 - AT_EXP2)) u_row_line (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (fold_valid[AT_EXP2]),
     .in_data    ({fold_max, fold_label, fold_final, fold_count}),
@@ -402,7 +421,7 @@ module merge_unit #(
   );
 
   fp32_fma u_fma (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (fold_valid[AT_FMA]),
     .in_addend  (big_sum_at_fma),
@@ -422,7 +441,7 @@ module merge_unit #(
   logic                      add_done;
 
   log2_unit u_log2 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (fold_valid[AT_LOG2] && tag_at_log2[3]),
     .in_value   (merged_sum),
@@ -431,7 +450,7 @@ module merge_unit #(
   );
 
   spaced_delay_line #(.WIDTH(ROW_TAG_WIDTH + 32), .DEPTH(LOG2_LATENCY)) u_add_line (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (fold_valid[AT_LOG2]),
     .in_data    ({tag_at_log2, merged_sum}),
@@ -441,7 +460,7 @@ module merge_unit #(
   );
 
   fp32_add u_add (
-    .clk       (clk),
+    .clk       (gated_clk),
     .reset     (reset),
     .in_valid  (fold_valid[AT_ADD] && tag_at_add[35]),
     .in_a      (tag_at_add[ROW_TAG_WIDTH+31:ROW_TAG_WIDTH]),
@@ -451,7 +470,7 @@ module merge_unit #(
   );
 
   spaced_delay_line #(.WIDTH(ROW_TAG_WIDTH + 32), .DEPTH(ADD_LATENCY + PAD)) u_write_line (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (fold_valid[AT_ADD]),
     .in_data    (tag_at_add),
@@ -461,7 +480,7 @@ module merge_unit #(
   );
 
   if (PAD != 0) begin : g_pad
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       lse <= lse_sum;
     end
   end else begin : g_no_pad
@@ -485,7 +504,7 @@ module merge_unit #(
   logic [ANNOUNCE_DEPTH:1] announce;
   logic                    announce_now;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset || abort)
       announce <= '0;
     else
@@ -494,21 +513,21 @@ module merge_unit #(
 
   assign announce_now = announce[ANNOUNCE_DEPTH] && !abort;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset)
       link_lse_valid <= 1'b0;
     else
       link_lse_valid <= announce_now;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (announce_now)
       link_lse_token <= tag_token[TAG_STAGES-2];
   end
 
 `ifndef SYNTHESIS
   // The delay lines above assume these latencies of the function units.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!reset && fold_valid[AT_FMA] && !exp2_done)
       $error("merge_unit: exp2_unit latency differs from EXP2_LATENCY");
     if (!reset && fold_valid[AT_LOG2] && !fma_done)

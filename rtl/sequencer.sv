@@ -2,6 +2,7 @@
 module sequencer (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   input  logic        command_valid,
   input  logic [3:0]  command,
@@ -37,7 +38,11 @@ module sequencer (
   output logic        exchange_start,
   input  logic        exchange_active,
   input  logic        exchange_aborted,
-  input  logic        exchange_done
+  input  logic        exchange_done,
+
+  output logic        pass_clock_enable,
+  output logic        gradient_clock_enable,
+  output logic        exchange_clock_enable
 );
 
   localparam int FORWARD  = 0;
@@ -125,7 +130,18 @@ module sequencer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pass settings load only with a command, so they sit behind a gate that
+  // command_valid opens, and reset opens for bank_tokens.
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (reset || command_valid),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (pass_state == IDLE && command_valid && (accept_forward || accept_gradient)) begin
       pass_number    <= command_pass;
       cfg_tokens     <= reg_tokens;
@@ -158,7 +174,7 @@ module sequencer (
   // keeps the block size it was accumulated with.
   logic [8:0] bank_tokens [2];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge command_clk) begin
     if (reset) begin
       bank_tokens[0] <= 9'd64;
       bank_tokens[1] <= 9'd64;
@@ -204,6 +220,38 @@ module sequencer (
         bank_content[!bank_sel] <= BANK_NONE;
       else if (exchange_done)
         bank_content[!bank_sel] <= BANK_LSES;
+    end
+  end
+
+  // CLOCK ENABLES
+  // Each window opens with the command that starts its work, so the gated units
+  // are clocked from the first cycle of the pass or exchange. The pass window
+  // closes one cycle after the pass. The exchange window stays open
+  // EXCHANGE_TAIL cycles after the exchange, because an abort leaves operations
+  // in the merge unit's function units that still drain.
+  localparam int EXCHANGE_TAIL = 40;
+
+  logic       pass_accepted;
+  logic       exchange_accepted;
+  logic [5:0] exchange_tail;
+
+  assign pass_accepted     = pass_state == IDLE && command_valid && (accept_forward || accept_gradient);
+  assign exchange_accepted = command_valid && accept_exchange;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_clock_enable     <= 1'b0;
+      gradient_clock_enable <= 1'b0;
+      exchange_clock_enable <= 1'b0;
+      exchange_tail         <= '0;
+    end else begin
+      pass_clock_enable     <= pass_accepted || pass_busy;
+      gradient_clock_enable <= (pass_accepted && accept_gradient) || (pass_busy && pass_gradient);
+      exchange_clock_enable <= exchange_accepted || exchange_busy || exchange_tail != '0;
+      if (exchange_busy)
+        exchange_tail <= 6'(EXCHANGE_TAIL);
+      else if (exchange_tail != '0)
+        exchange_tail <= exchange_tail - 6'd1;
     end
   end
 

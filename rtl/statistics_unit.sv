@@ -7,6 +7,8 @@ module statistics_unit #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
+  input  logic         clock_enable,
 
   input  logic         row_valid,
   output logic         row_ready,
@@ -52,6 +54,18 @@ module statistics_unit #(
 
   localparam logic [31:0] MINUS_256 = 32'hC3800000;
 
+  // CLOCK GATE
+  // The registers run only in a pass. The banks stay on the free clock, because
+  // the exchange reads and writes them between passes.
+  logic gated_clk;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (reset || clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
   // ROW CAPTURE
   logic                 busy;
   logic [STEP_BITS-1:0] step;
@@ -68,7 +82,7 @@ module statistics_unit #(
   assign row_ready = !busy && !row_gradient;
   assign accept    = row_valid && row_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       busy      <= 1'b0;
       step      <= '0;
@@ -93,7 +107,7 @@ module statistics_unit #(
   end
 
   // An empty lane takes lane 0's logit, so the max tree gives the real lanes' maximum.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (accept) begin
       for (int lane = 0; lane < LANES; lane++)
         logit[lane] <= row_lane_enable[lane] ? row_logits[32*lane +: 32] : row_logits[31:0];
@@ -134,7 +148,7 @@ module statistics_unit #(
   logic [31:0] old_sum;
   logic [31:0] old_label;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (busy && step == STEP_BITS'(AT_OLD)) begin
       old_max   <= accumulate_rdata[31:0];
       old_sum   <= accumulate_rdata[63:32];
@@ -148,7 +162,7 @@ module statistics_unit #(
   logic        label_here;
   logic [31:0] label_logit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     group_base   <= 19'(cfg_shard_base) + 19'(group) * 19'(LANES);
     label_offset <= 19'(label) - group_base;
   end
@@ -203,7 +217,7 @@ module statistics_unit #(
   logic [31:0] running_max;
 
   // Lanes beyond LANES are left out of the tree (LANES is 4 to 8).
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int pair = 0; pair < 4; pair++) begin
       if (2 * pair + 1 < LANES)
         level1[pair] <= fp32_max(logit[2 * pair], logit[2 * pair + 1]);
@@ -258,7 +272,7 @@ module statistics_unit #(
 
   // The forward and gradient passes never overlap, so the gradient unit's request only
   // meets an idle statistics unit.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (reset) begin
       exp2_valid     <= 1'b0;
       gradient_owner <= '0;
@@ -268,13 +282,13 @@ module statistics_unit #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     exp2_a <= gradient_exp2_valid ? gradient_exp2_a : exp2_request_a;
     exp2_b <= gradient_exp2_valid ? gradient_exp2_b : exp2_request_b;
   end
 
   exp2_unit u_exp2 (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (exp2_valid),
     .in_a       (exp2_a),
@@ -306,7 +320,7 @@ module statistics_unit #(
   end
 
   fp32_add u_add (
-    .clk       (clk),
+    .clk       (gated_clk),
     .reset     (reset),
     .in_valid  (busy && add_step),
     .in_a      (add_first ? 32'd0 : add_sum),
@@ -315,7 +329,7 @@ module statistics_unit #(
     .out_sum   (add_sum)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (busy && step == STEP_BITS'(AT_SCALED))
       scale <= exp2_result;
     if (busy && step == STEP_BITS'(AT_SUM))
@@ -327,7 +341,7 @@ module statistics_unit #(
   logic [31:0] merged_sum;
 
   fp32_fma u_fma (
-    .clk        (clk),
+    .clk        (gated_clk),
     .reset      (reset),
     .in_valid   (busy && step == STEP_BITS'(AT_SUM) && !first_group),
     .in_addend  (add_sum),
@@ -340,7 +354,7 @@ module statistics_unit #(
   assign accumulate_wdata = {32'd0, label_logit, first_group ? lane_sum : merged_sum, running_max};
 
 `ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!reset && busy && step == STEP_BITS'(AT_SUM) && !add_done)
       $error("statistics_unit: function unit latencies differ from the parameters");
     if (!reset && busy && step == STEP_BITS'(AT_WRITE) && !first_group && !fma_done)

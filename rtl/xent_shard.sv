@@ -163,10 +163,14 @@ module xent_shard #(
   logic        exchange_active;
   logic        exchange_aborted;
   logic        exchange_done;
+  logic        pass_clock_enable;
+  logic        gradient_clock_enable;
+  logic        exchange_clock_enable;
 
   sequencer u_sequencer (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .command_valid    (command_valid),
     .command          (command),
     .command_pass     (command_pass),
@@ -198,7 +202,10 @@ module xent_shard #(
     .exchange_start   (exchange_start),
     .exchange_active  (exchange_active),
     .exchange_aborted (exchange_aborted),
-    .exchange_done    (exchange_done)
+    .exchange_done    (exchange_done),
+    .pass_clock_enable     (pass_clock_enable),
+    .gradient_clock_enable (gradient_clock_enable),
+    .exchange_clock_enable (exchange_clock_enable)
   );
 
   // HIDDEN INGRESS
@@ -221,6 +228,8 @@ module xent_shard #(
   hidden_ingress u_hidden_ingress (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
+    .clock_enable       (pass_clock_enable),
     .hid_valid          (hid_valid),
     .hid_ready          (hid_ready),
     .hid_data           (hid_data),
@@ -316,6 +325,7 @@ module xent_shard #(
     lane u_lane (
       .clk               (lane_clk),
       .reset             (reset),
+      .scan_en           (scan_en),
       .bcast_valid       (bcast_valid),
       .bcast_data        (bcast_data),
       .bcast_token       (bcast_token),
@@ -350,6 +360,8 @@ module xent_shard #(
   logit_buffer #(.LANES(LANES)) u_logit_buffer (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
+    .clock_enable       (pass_clock_enable),
     .cfg_tokens         (cfg_tokens),
     .cfg_groups         (cfg_groups),
     .pass_gradient      (pass_gradient),
@@ -403,6 +415,8 @@ module xent_shard #(
   statistics_unit #(.LANES(LANES)) u_statistics_unit (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
+    .clock_enable         (pass_clock_enable),
     .row_valid            (row_valid),
     .row_ready            (statistics_row_ready),
     .row_token            (row_token),
@@ -433,6 +447,8 @@ module xent_shard #(
   gradient_unit #(.LANES(LANES)) u_gradient_unit (
     .clk                  (clk),
     .reset                (reset),
+    .scan_en              (scan_en),
+    .clock_enable         (gradient_clock_enable),
     .row_valid            (row_valid),
     .row_ready            (gradient_row_ready),
     .row_token            (row_token),
@@ -463,6 +479,8 @@ module xent_shard #(
   merge_unit u_merge_unit (
     .clk                    (clk),
     .reset                  (reset),
+    .scan_en                (scan_en),
+    .clock_enable           (exchange_clock_enable),
     .cfg_tokens             (exchange_tokens),
     .exchange_start         (exchange_start),
     .exchange_active        (exchange_active),
