@@ -594,6 +594,110 @@ chain 19 holds the ring clock domain and chains 0 to 18 the core, at most 1,000 
 chain, so the core may have up to 19,000 flops. The netlist at ``LANES = 5`` has 15,931. ``scan_en`` drives the test enable of
 every clock gate. No chain ends on the first stage of a synchronizer.
 
+Clock gating
+------------
+
+Register clocking was the largest share of the block's power (23.5 mW of 57.9 mW on the
+workload at TT, with another 9.6 mW in the clock tree), and most units work in only one
+phase of a step. Every unit except the register file, the ring node and the resets
+therefore sits behind a clock gate, and so do the lane registers that load at most one
+cycle in four. Each gate is an instance of ``clock_gate`` on the kit's integrated gating
+cell. Its enable is a register (for the unit gates ORed with the synchronized reset),
+and its test enable is ``scan_en``, so every gate is open in ``shift``. A gate passes
+the rising edge at the end of every cycle in which its enable is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 28 24
+
+   * - Gate
+     - Registers behind it
+     - Enable
+     - Open on the workload
+   * - ``u_sequencer.u_command_gate``
+     - pass settings and each bank's block size (72)
+     - reset or ``command_valid`` of the register file
+     - 0.01%
+   * - ``u_hidden_ingress``, ``u_logit_buffer``, ``u_statistics_unit``
+     - all of the unit's (331, 669, 2,160)
+     - reset or ``pass_clock_enable``
+     - 86.9%
+   * - ``u_gradient_unit``
+     - all but the registered ``grad_ready`` (1,446)
+     - reset or ``gradient_clock_enable``
+     - 43.3%
+   * - ``u_merge_unit``
+     - all but the link port registers, the transmit credit count and the phase (5,070)
+     - reset or ``exchange_clock_enable``
+     - 2.5%
+   * - ``u_weight_loader``
+     - fill position and write registers (94)
+     - reset, a written word, or a fill word still in flight
+     - 6.3%
+   * - ``g_lane[l]``
+     - the lane (839 directly)
+     - reset, a pass not idle, a fill word and one cycle after it
+     - 87.0%
+   * - ``u_fill_gate``
+     - fill address, bank and data (73)
+     - the lane's ``fill_valid`` from the weight loader
+     - 1.25%
+   * - ``u_weight_gate``
+     - weight word (64)
+     - ``read_pending_q``, the cycle after a bank read
+     - 20.0%
+   * - ``g_acc[j].u_acc_gate``
+     - accumulator word of token j (32)
+     - ``acc_load_q[j]``, decoded from the add stage
+     - 20.0%
+   * - ``u_prefetch_gate``
+     - start values of the four tokens (128)
+     - ``prefetch_valid`` from the logit buffer
+     - 0% (one column group)
+   * - ``u_result_gate``
+     - result word (32)
+     - ``result_load_q``, decoded from the add stage
+     - 0.31%
+
+The lane gates are nested: the second-level gates take the lane's gated clock. The
+open shares come from ``make gate-rates`` on the workload run (40,972 cycles after
+reset).
+
+The sequencer holds the windows:
+
+* ``pass_clock_enable`` rises at the edge that arms a pass, which is the first edge at
+  which the ingress, the logit buffer or the statistics unit can see the pass or its
+  settings. The first edge that their gates pass is therefore the first at which any of
+  their registers may load. It falls one cycle after the pass returns to idle, by which
+  time the last row has been written and the pass's done pulse has been cleared.
+* ``gradient_clock_enable`` does the same for gradient passes only. The gradient unit's
+  last beat is taken before the pass ends, so its output queue is empty when the gate
+  closes. Its registered ``grad_ready`` stays on the free clock, because it samples a
+  port.
+* ``exchange_clock_enable`` rises at the edge at which ``exchange_start`` is set, one edge
+  before the merge unit first loads, and stays high while the exchange runs and for 40
+  cycles after it. The tail covers an abort, which clears the fold pipeline's valid bits
+  but leaves operations in the exp2, multiply-add, log2 and add units, the longest 35
+  cycles deep. The link's port registers, the transmit credit count and the read and
+  write phase stay on the free clock, so a credit or flit that arrives while the gate is
+  closed is seen exactly as before. A flit is only taken while an exchange is active, as
+  before.
+
+The second-level lane gates need no reset term, because the registers behind them are
+datapath registers without a reset. Each of their enables is the register that already
+qualified the load, so they open in the cycle of the load itself. The accumulator and
+result loads were decoded from the round stage; they are now decoded a stage earlier
+into ``acc_load_q`` and ``result_load_q``, which also qualify the loads.
+
+Memories stay on the clock they had (the lanes' banks on the lane clock, the statistics
+banks and the logit buffer on the free clock), because the exchange reads and writes the
+statistics banks between passes, and the memories' power does not follow their clock.
+
+``make gate-compare`` runs every bench run with a second copy of the block beside the
+first, its gates held open by ``scan_en``, and compares every output at every edge of
+both clocks. A gate that closed while one of its registers would have changed shows up
+there as a difference.
+
 Resets
 ------
 
@@ -1017,10 +1121,8 @@ stops at clock gates. A macro's clock pin loads about as much as a whole leaf, s
 buffer is as strong as a leaf driver. Behind a BUFx4 the memories were the latest clock
 pins, 59.8 ps after the earliest register at SS (run 013).
 
-There are six clock gates: one per lane and one for the weight loader. A lane's gate is
-open in reset, in every pass state other than idle, and for each fill word plus one
-cycle. The loader's gate opens for written words. ``scan_en`` opens every gate through
-its test enable.
+There are 52 clock gates (see `Clock gating`_). The tree builder treats a gate's clock
+pin as a sink of the tree above it and builds a tree below it.
 
 ``ring_clk`` drives only the ring node and its side of the register crossing, next to
 the south edge.
