@@ -1,0 +1,30 @@
+# IDLE POWER
+# Logic power at TT with both clocks running and no traffic. The bench lists
+# each clock gate's enable after reset, and the power script stops the clock
+# tree behind every closed gate. IDLE_POWER_CLOCKS=all runs every branch.
+IDLE_POWER_DIR ?= build/idle_power
+IDLE_POWER_SOURCE ?= .
+IDLE_POWER_DEF ?= $(FLOW_DIR)/final.def
+IDLE_POWER_SPEF ?= build/signoff/xent_shard/parasitics/TT.spef
+IDLE_POWER_CLOCKS ?= idle
+IDLE_POWER_THREADS ?= 4
+
+IDLE_POWER_RTL = $(addprefix $(IDLE_POWER_SOURCE)/,$(shell python3 -c \
+	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(IDLE_POWER_SOURCE)/design.json))
+
+idle-power: $(SIGNOFF_MEMORY_VIEWS)
+	test -s $(IDLE_POWER_DEF)
+	test -s $(IDLE_POWER_SPEF)
+	mkdir -p $(IDLE_POWER_DIR)
+	rm -f $(IDLE_POWER_DIR)/gates.txt $(IDLE_POWER_DIR)/report.txt
+	$(call check_sim,idle_power,,$(wildcard $(IDLE_POWER_SOURCE)/tb/models/*.v) $(IDLE_POWER_RTL) \
+	  scripts/idle_power.sv +gates=$(IDLE_POWER_DIR)/gates.txt) > $(IDLE_POWER_DIR)/gates.log 2>&1; \
+	  status=$$?; tail -n 16 $(IDLE_POWER_DIR)/gates.log; test $$status -eq 0
+	grep -q '^IDLE GATES PASS' $(IDLE_POWER_DIR)/gates.log
+	IDLE_POWER_DEF=$(IDLE_POWER_DEF) IDLE_POWER_SPEF=$(IDLE_POWER_SPEF) IDLE_POWER_GATES=$(IDLE_POWER_DIR)/gates.txt \
+	  IDLE_POWER_CLOCKS=$(IDLE_POWER_CLOCKS) IDLE_POWER_REPORT=$(IDLE_POWER_DIR)/report.txt FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_splash -threads $(IDLE_POWER_THREADS) -exit scripts/idle_power.tcl > $(IDLE_POWER_DIR)/power.log 2>&1; \
+	  status=$$?; grep -E '^(Error|IDLE LOGIC POWER)' $(IDLE_POWER_DIR)/power.log; test $$status -eq 0
+	test -s $(IDLE_POWER_DIR)/report.txt
+
+.PHONY: idle-power
