@@ -1134,34 +1134,41 @@ that legalization after hold repair moves the new buffers around them.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (run 016, extracted)
+   * - Figure (run 020, extracted)
      - SS
      - TT
      - FF
-   * - ``clk`` arrival at the free registers
-     - 139.0 to 157.0 ps
+   * - ``clk`` arrival at the free registers and memories
+     - 164.7 to 202.8 ps
+     - 121.5 to 148.8 ps
+     - 96.0 to 117.2 ps
+   * - ``clk`` arrival behind the unit gates
+     - 149.4 to 181.0 ps
      -
      -
-   * - ``clk`` arrival behind the clock gates, memories included
-     - 159.8 to 174.3 ps
+   * - ``clk`` arrival behind the lane gates, second level included
+     - 174.6 to 205.2 ps
      -
      -
    * - ``clk`` insertion delay (largest, memories included)
-     - 174.3 ps
-     - 126.9 ps
-     - 100.0 ps
+     - 205.2 ps
+     - 148.9 ps
+     - 117.2 ps
    * - ``clk`` skew (memories included)
-     - 35.3 ps
-     - 24.3 ps
-     - 18.1 ps
+     - 55.8 ps
+     - 39.8 ps
+     - 31.1 ps
    * - ``ring_clk`` insertion delay and skew
-     - 58.0 ps, 1.2 ps
-     - 42.7 ps, 0.9 ps
-     - 34.0 ps, 0.7 ps
+     - 82.4 ps, 7.4 ps
+     - 60.9 ps, 5.4 ps
+     - 48.7 ps, 4.2 ps
 
 The limits are 380 ps of insertion delay and 60 ps of skew at every corner. The spread
-lies between the free tree's earliest registers and the branches behind the clock gates,
-which the tree builder balances only coarsely. The memory clock figures use the pin
+lies between the merge unit's registers, the earliest, and the accumulator words behind
+the lanes' second-level gates, the latest. The tree builder balanced the branches
+within 34 ps on its own estimate, which placed the unit gates' registers level with
+the lanes'. After extraction they came 20 to 35 ps ahead, so the margin of 4.2 ps at SS
+is the thinnest of the tree's figures. The memory clock figures use the pin
 loads of the macros' typical-only model and are estimates.
 
 Hold repair
