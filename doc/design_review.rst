@@ -7,7 +7,10 @@ concrete cases through it and recomputing its budgets against the kit's LEF and 
 files. Every finding below came with a failing case, and the plan now carries each fix.
 A later change to the ports went through the same review (row 10). A second review of
 the plan, after the RTL freeze, gave rows 11 to 16, each fixed in the specification and
-the RTL and shown by the test named.
+the RTL and shown by the test named. The clock gating of release 1.1 changed the
+architecture and had a review of its own against the requirements and the specification
+(rows 17 to 20). It found no case in which a gate loses a load, and four faults in the
+plan's text, each fixed there.
 
 .. list-table::
    :header-rows: 1
@@ -194,6 +197,42 @@ the RTL and shown by the test named.
      - bench run ``both_resets`` (the engine's ready falls during the read-out, mid-fold
        and after completion; no LSE pulse after the fall, the bank empty, the redone
        block checked), exchange model ``exchange.m``
+   * - 17
+     - The plan put the link's port registers on the free clock, but only the input
+       side (``tx_credit_in``, ``rx_valid_in``, ``rx_data_in``, ``remote_ready_in``)
+       and ``link_local_ready`` are there. The link outputs, the gradient port's outputs
+       and ``hid_ready`` sit behind three different gates, so the port registers lie on
+       five branches while the port budgets count from their mean arrival.
+     - low
+     - The specification lists the free and the gated registers and each port
+       register's branch. Each gated port output is cleared inside its window.
+     - sign-off's port skew check in run ``full10`` (26.9 ps at SS against 47.6 ps),
+       ``make gate-compare``
+   * - 18
+     - The scan paragraph gave 15,931 registers, the count before gating; the gated
+       netlist holds 16,599.
+     - low
+     - Count restated from the synthesized netlist. 19 chains of 1,000 still hold it.
+     - the floorplan and scan target check (``scripts/check_floorplan.tcl``, chain
+       lengths), in CI and ``make signoff``
+   * - 19
+     - The plan said every gate's enable is a register. The weight loader's passes
+       through the decode of a written word, which must meet the gating cell's setup at
+       a clock pin earlier than the loader's registers.
+     - low
+     - The specification says so, and names the lane gate's OR of registers too. Every
+       enable is timed as a gating check.
+     - sign-off's slack check in run ``full10``, every mode and corner
+   * - 20
+     - The prefetch gate's open share of 0% was put down to one column group. The
+       prefetch runs only for slices after the first, so it is the single slice of
+       the workload. The 40-cycle exchange tail was put down to the function units,
+       whose longest drain after an abort is 13 cycles; the 35-cycle item is the token
+       interlock's tag line, which an abort does not clear.
+     - low
+     - Both reasons corrected.
+     - bench runs ``core_reset`` (4 slices) and ``groups`` (2 slices) open the prefetch
+       gate; ``make gate-compare``
 
 Minor points fixed in the plan: the core height is a whole number of 0.27 um rows, and
 the 2% static drop is taken at the typical corner's 0.7 V (14 mV), where it is analysed.

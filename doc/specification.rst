@@ -591,7 +591,7 @@ Clocks, resets and modes
 There are two modes: ``func``, and ``shift`` (scan shift), in which ``clk`` runs at
 100 MHz. The design is full scan with mux-D scan flops. There are 20 chains, of which
 chain 19 holds the ring clock domain and chains 0 to 18 the core, at most 1,000 flops a
-chain, so the core may have up to 19,000 flops. The netlist at ``LANES = 5`` has 15,931. ``scan_en`` drives the test enable of
+chain, so the core may have up to 19,000 flops. The synthesized netlist of the gated RTL at ``LANES = 5`` has 16,599. ``scan_en`` drives the test enable of
 every clock gate. No chain ends on the first stage of a synchronizer.
 
 Clock gating
@@ -599,12 +599,29 @@ Clock gating
 
 Register clocking was the largest share of the block's power (23.5 mW of 57.9 mW on the
 workload at TT, with another 9.6 mW in the clock tree), and most units work in only one
-phase of a step. Every unit except the register file, the ring node and the resets
-therefore sits behind a clock gate, and so do the lane registers that load at most one
-cycle in four. Each gate is an instance of ``clock_gate`` on the kit's integrated gating
-cell. Its enable is a register (for the unit gates ORed with the synchronized reset),
-and its test enable is ``scan_en``, so every gate is open in ``shift``. A gate passes
-the rising edge at the end of every cycle in which its enable is high.
+phase of a step. The ingress, the logit buffer and the statistics, gradient and merge
+units therefore sit behind clock gates, and so do the sequencer's pass settings and the
+lane registers that load at most one cycle in four. Each gate is an instance of
+``clock_gate`` on the kit's integrated gating cell, and its test enable is ``scan_en``,
+so every gate is open in ``shift``. A gate passes the rising edge at the end of every
+cycle in which its enable is high. Every new gate's enable is a register, for the unit
+gates ORed with the synchronized reset. The lane and weight loader gates of release 1.0
+keep their decoded enables: the lane's is an OR of registers, and the weight loader's
+passes through the decode of a written word (skid valid, fill state, the pass number
+compare and the bank's full flag), which must meet the gating cell's setup at its early
+clock pin. Sign-off times every gate's enable as a clock gating check.
+
+These registers stay on the free clock: the register file, the ring node, the reset
+synchronizers, the sequencer's state and status, the weight port's skid buffer, the
+lane gate's fill tail, the merge unit's input port registers (``link_tx_credit``,
+``link_rx_valid``, ``link_rx_data``, ``link_remote_ready``) with ``link_local_ready``,
+its transmit credit count and phase, and the gradient unit's registered ``grad_ready``.
+The other port registers sit behind their unit's gate: ``hid_ready`` behind the pass
+gate, the gradient port's outputs behind the gradient gate, and ``link_tx_valid``,
+``link_tx_data``, ``link_rx_credit``, ``link_lse_valid`` and ``link_lse_token`` behind
+the merge gate. Each of those is cleared inside its window. The port registers therefore
+lie on five branches of the tree, and sign-off's port skew check holds every one of them
+within its limit of the mean arrival (see `Timing budget`_).
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +670,7 @@ the rising edge at the end of every cycle in which its enable is high.
    * - ``u_prefetch_gate``
      - start values of the four tokens (128)
      - ``prefetch_valid`` from the logit buffer
-     - 0% (one column group)
+     - 0% (one slice)
    * - ``u_result_gate``
      - result word (32)
      - ``result_load_q``, decoded from the add stage
@@ -677,11 +694,12 @@ The sequencer holds the windows:
 * ``exchange_clock_enable`` rises at the edge at which ``exchange_start`` is set, one edge
   before the merge unit first loads, and stays high while the exchange runs and for 40
   cycles after it. The tail covers an abort, which clears the fold pipeline's valid bits
-  but leaves operations in the exp2, multiply-add, log2 and add units, the longest 35
-  cycles deep. The link's port registers, the transmit credit count and the read and
-  write phase stay on the free clock, so a credit or flit that arrives while the gate is
-  closed is seen exactly as before. A flit is only taken while an exchange is active, as
-  before.
+  but not those of the token interlock's tag line (35 cycles deep) or of the function
+  units (exp2 13 cycles). With the tail every gated register holds, when the gate closes,
+  the value that it would hold without the gate. The input port registers, the transmit
+  credit count and the read and write phase stay on the free clock, so a credit or flit
+  that arrives while the gate is closed is seen exactly as before. A flit is only taken
+  while an exchange is active, as before.
 
 The second-level lane gates need no reset term, because the registers behind them are
 datapath registers without a reset. Each of their enables is the register that already
@@ -693,10 +711,11 @@ Memories stay on the clock they had (the lanes' banks on the lane clock, the sta
 banks and the logit buffer on the free clock), because the exchange reads and writes the
 statistics banks between passes, and the memories' power does not follow their clock.
 
-``make gate-compare`` runs every bench run with a second copy of the block beside the
+``make gate-compare`` runs every bench run with a second copy of the RTL beside the
 first, its gates held open by ``scan_en``, and compares every output at every edge of
 both clocks. A gate that closed while one of its registers would have changed shows up
-there as a difference.
+there as a difference once the change reaches an output within the run. It runs on the
+RTL only, because in a netlist ``scan_en`` also selects the scan inputs.
 
 Resets
 ------
