@@ -84,4 +84,36 @@ if {$step eq "corner"} {
 }
 
 # CONSTRAINTS BY MODE
-write_sdc -digits 4 $out/xent_shard_$::env(HANDOFF_MODE).sdc
+# The kit's clock gate has a falling-only clock arc whose condition holds once SE
+# is 1, and OpenSTA then disables the gate's default arc, so no rising edge would
+# pass a gate with SE held. In shift, scan_en is therefore held at the pins that
+# its buffer tree reaches rather than at the port, and the gates' SE pins are left free.
+set mode $::env(HANDOFF_MODE)
+if {$mode eq "shift"} {
+  set held {0 {} 1 {}}
+  set nets [list [get_nets scan_en] 1]
+  while {[llength $nets]} {
+    set nets [lassign $nets net value]
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        set driven [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        lappend nets $driven [expr {[get_property $cell is_inverter] ? !$value : $value}]
+      } elseif {![get_property $cell is_clock_gate]} {
+        dict lappend held $value $pin
+      }
+    }
+  }
+  if {![llength [dict get $held 1]]} {
+    error "scan_en reaches no pin to hold"
+  }
+  unset_case_analysis [get_ports scan_en]
+  dict for {value pins} $held {
+    if {[llength $pins]} {
+      set_case_analysis $value $pins
+    }
+  }
+  puts "handoff: scan_en held at 1 on [llength [dict get $held 1]] pins, at 0 on [llength [dict get $held 0]]"
+}
+
+write_sdc -digits 4 $out/xent_shard_$mode.sdc
