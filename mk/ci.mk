@@ -11,8 +11,8 @@ CI_LAYOUT_STAGE ?= route
 CI_LAYOUT_DATABASE ?= 5_route
 CI_PLACED_DEF = $(FLOW_DIR)/3_place.def
 
-CI_STEPS = model arith bench layout early floorplan equivalence
-SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop equivalence-final handoff
+CI_STEPS = model arith bench gate-compare layout early floorplan equivalence
+SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop equivalence-final idle-power gate-compare handoff
 
 # Every step runs even after an earlier one failed, so one run shows every miss.
 # $(1) steps, $(2) summary file
@@ -111,6 +111,12 @@ step-layout-checks:
 
 step-handoff:
 	$(MAKE) --no-print-directory handoff
+
+step-idle-power:
+	$(MAKE) --no-print-directory idle-power
+
+step-gate-compare:
+	$(MAKE) --no-print-directory gate-compare
 
 .PHONY: $(CI_STEPS:%=step-%) $(SIGNOFF_STEPS:%=step-%)
 

@@ -9,6 +9,9 @@ IDLE_POWER_SPEF ?= build/signoff/xent_shard/parasitics/TT.spef
 IDLE_POWER_CLOCKS ?= idle
 IDLE_POWER_THREADS ?= 4
 
+# Half of release 1.0's idle logic power, 18.33 mW (run 019)
+IDLE_POWER_LIMIT_MW ?= 9.17
+
 IDLE_POWER_RTL = $(addprefix $(IDLE_POWER_SOURCE)/,$(shell python3 -c \
 	'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(IDLE_POWER_SOURCE)/design.json))
 
@@ -26,5 +29,11 @@ idle-power: $(SIGNOFF_MEMORY_VIEWS)
 	  openroad -no_splash -threads $(IDLE_POWER_THREADS) -exit scripts/idle_power.tcl > $(IDLE_POWER_DIR)/power.log 2>&1; \
 	  status=$$?; grep -E '^(Error|IDLE LOGIC POWER)' $(IDLE_POWER_DIR)/power.log; test $$status -eq 0
 	test -s $(IDLE_POWER_DIR)/report.txt
+	@if [ "$(IDLE_POWER_CLOCKS)" = idle ]; then \
+	  sed -n 's/^IDLE LOGIC POWER \([0-9.]*\) mW.*/\1/p' $(IDLE_POWER_DIR)/power.log | \
+	  awk -v limit=$(IDLE_POWER_LIMIT_MW) 'NR == 1 { found = 1; verdict = ($$1 <= limit) ? "pass" : "FAIL"; \
+	    printf "idle power: %.3f mW (limit %.2f mW) %s\n", $$1, limit, verdict; exit verdict != "pass" } \
+	    END { if (!found) { print "idle power: no figure in the log"; exit 1 } }'; \
+	fi
 
 .PHONY: idle-power
