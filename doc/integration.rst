@@ -15,8 +15,8 @@ Views
 ``make handoff`` writes every view into ``build/handoff/`` from the final routed
 layout, and checks each one (``build/handoff/checks.txt``). It builds the layout first
 when the build folder holds none, and ``make signoff`` runs it on the same build as the
-sign-off. The figures in these notes come from the layout of run 017 and its whole
-sign-off run ``full9``.
+sign-off. The figures in these notes come from the layout of run 020 (release 1.1) and
+its whole sign-off run ``full11``.
 
 .. list-table::
    :header-rows: 1
@@ -48,6 +48,24 @@ own corner, from a copy of ``constraints/func.sdc`` without its driving cell. Th
 models leave out the crossing bounds (``set_max_delay`` to the other clock), which the
 model writer cannot carry, and ``scan_en``, which the functional mode holds low.
 
+In shift the hand-off SDC holds ``scan_en`` at 1 on the SE pin of every scan flop
+(16,599 pins) instead of at the port. The kit's clock gate has a falling-only clock arc
+whose condition is true once its SE pin is held at 1, and OpenSTA then disables the
+gate's default arc, so with ``scan_en`` held at the port no rising edge would pass any
+of the 52 clock gates. The gates' SE pins are therefore left free, and every register
+behind a gate is clocked as in sign-off. The constant must not be moved back to the
+port while the kit's own Liberty is read.
+
+A timing check of the shift SDC still reports 3 inputs without an input delay and 54
+unconstrained endpoints, and all of them are expected. ``rst_n`` and ``ring_rst_n`` are
+bounded by a ``set_max_delay`` of 952 ps into the first stage of their synchronizers,
+whose two D pins are the reported endpoints, as in ``func``. ``scan_en`` has no input
+delay because it stays at 1 through the shift, and the only pins that it still reaches
+are the SE pins of the 52 clock gates, which have no check for that reason. Every other
+endpoint is timed: the scan ports and SI pins, the functional D pins (the scan flop keeps
+a check on D), the memory inputs and the clock gate enables. The hand-off check fails on
+any other unconstrained endpoint or input.
+
 
 Clocks
 ======
@@ -70,7 +88,7 @@ Clocks
      - M5
 
 Insertion delay and skew over every clock pin, memories included, from extracted
-parasitics (``make layout-checks`` on the layout of run 017):
+parasitics (``make layout-checks`` on the layout of run 020):
 
 .. list-table::
    :header-rows: 1
@@ -82,25 +100,27 @@ parasitics (``make layout-checks`` on the layout of run 017):
      - ``ring_clk`` insertion
      - ``ring_clk`` skew
    * - SS
-     - 174.7 ps
-     - 34.1 ps
-     - 58.1 ps
-     - 3.5 ps
+     - 205.2 ps
+     - 55.8 ps
+     - 82.4 ps
+     - 7.4 ps
    * - TT
-     - 127.2 ps
-     - 23.4 ps
-     - 42.9 ps
-     - 2.6 ps
+     - 148.9 ps
+     - 39.8 ps
+     - 60.9 ps
+     - 5.4 ps
    * - FF
-     - 100.6 ps
-     - 17.9 ps
-     - 34.2 ps
-     - 2.0 ps
+     - 117.2 ps
+     - 31.1 ps
+     - 48.7 ps
+     - 4.2 ps
 
 The mean ``clk`` arrival at the port registers, counted from the clock pin with the
-sign-off's input transition, is 251 ps at SS, 184 ps at TT and
-145 ps at FF, and no port register is more than 15 ps from it
-(sign-off run ``full9``). The memory clock pins hang on the register tree, so the
+sign-off's input transition, is 271 ps at SS, 198 ps at TT and
+157 ps at FF, and no port register is more than 27 ps from it
+(sign-off run ``full11``). The port registers lie on five branches: the free tree, the
+pass gate (``hid_ready``), the gradient gate (the gradient port's outputs), the merge
+gate (the link's outputs and LSE report) and the weight loader's gate. The memory clock pins hang on the register tree, so the
 block has no separate macro tree to balance against.
 
 Every port register is clocked from the block's own tree, and there is no retiming stage
@@ -110,6 +130,20 @@ arrival at our port registers. They hold as stated when the neighbour's register
 the same mean insertion delay as ours. A neighbour clocked ``d`` later than our
 registers has ``d`` less on its paths into our inputs and ``d`` more on our outputs, and
 the reverse for a neighbour clocked earlier.
+
+
+Clock gating
+============
+
+The block has 52 clock gates on the kit's ICGx1 cell (specification, Clock gating).
+Every gate's test enable is ``scan_en``, so every gate is open in ``shift``, and
+``func`` holds ``scan_en`` low. The gates' enables are timed as clock gating checks
+against the gate's own clock pin, which is earlier than the registers behind it; the
+chip's timing must keep gating checks enabled. The gates open for the work each unit
+does and close when the block is idle: with the clocks running and no traffic after
+reset every gate is closed, and the block's logic draws 1.13 mW at TT (``make
+idle-power``, run 020), against 18.3 mW in release 1.0. On the workload the block draws
+44.1 mW at TT, the memories counted at their specified 16.0 mW.
 
 
 Port budgets
@@ -201,9 +235,9 @@ from the ``VDD`` columns, and every bump whose 16 um pad lies over the die, the 
 centred on the die: 10 columns, ``VDD`` first, from x = 10.9 um, and rows at y = 32.2,
 82.2 and 132.2 um. Each bump feeds the M9 straps under its pad, at the bump's height
 (the feed points are listed under ``[power]`` in ``signoff/xent_shard.toml``). The
-memories count their specified power (1.0, 1.6 and 2.8 mW). At the workload's 57.9
-mW the static drop is 1.45% on ``VDD`` and 0.78% on ``VSS``, of the block's share
-of 2% (14 mV at the typical 0.7 V, sign-off run ``full9``). A chip whose bumps stand
+memories count their specified power (1.0, 1.6 and 2.8 mW). At the workload's 44.1
+mW the static drop is 1.29% on ``VDD`` and 0.84% on ``VSS``, of the block's share
+of 2% (14 mV at the typical 0.7 V, sign-off run ``full11``). A chip whose bumps stand
 elsewhere over the block must analyse the drop again.
 
 
@@ -230,8 +264,10 @@ measured on the flow's own extraction at FF:
      - 8 ps after routing, 5 ps at the tree stage
      - flat timing inside a chip reads hold a few ps worse than the block alone
 
-The worst hold in sign-off run ``full9`` is +7.7 ps at FF, on
-a scan link from the weight loader's fill address into lane 0's align and sum stage.
+The worst hold in sign-off run ``full11`` is +7.4 ps at FF, from lane 2's fill data
+register into its weight bank's write data, a memory input path whose view is typical
+only. The flow padded that path to at least 12 ps on its own extraction, so sign-off reads
+it at least 4.6 ps lower. The fill data register now sits behind the lane's fill gate.
 
 
 Memory timing views
@@ -267,7 +303,7 @@ folder. The placement hook releases the registers for legalization, and the tree
 sets them FIRM again from the sites file, so that hold and timing repair move other
 cells around them. ``scripts/bitslice_share`` measures the figure: the share of each
 lane's registers within 2 um of their site in the final DEF, at least 95% a lane. The
-layout of run 017 keeps 100% in every lane.
+layout of run 020 keeps 100% in every lane.
 
 
 Resets
@@ -385,9 +421,11 @@ The interface specification gives each rule in full and the merge latency that f
 Known weaknesses
 ================
 
-* Global routing of run 017 ends 27 tracks over the router's adjusted
-  capacity, in the lane band and over the statistics banks. Detailed routing ends with
+* Global routing of run 020 ends 28 tracks over the router's adjusted
+  capacity, in the lane columns and along the lower edge of the weight banks. Detailed routing ends with
   no violation, and sign-off's routing and DRC checks pass.
+* The clock skew at SS is 55.8 ps against the limit of 60 ps, between the merge unit's
+  registers and the lanes' accumulator words behind their second-level gates.
 * The memories' timing views are typical only (see above), so every figure on a path
   through a memory is an estimate.
 * The gradient port sends at most one beat every 2 cycles (interface specification,
