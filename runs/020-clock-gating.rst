@@ -132,6 +132,16 @@ follows the pass, in which the unit is busy for 37 cycles a row, about 12% of th
 A gate on its pipeline alone was not built, because the goal is met with 5.1 mW to
 spare.
 
+Operand isolation
+-----------------
+
+No operand registers were added to hold data steady. The combinational group is 8.69
+mW, of which the lanes take 1.23 mW each, on their own multiply and accumulate work:
+every lane holds columns in the workload, so the broadcast reaches no idle lane. The
+merge unit's exp2, multiply-add, log2 and add units now sit behind its gate and show
+0.16 mW of combinational power in all, and the statistics unit's 0.36 mW. Isolation
+there could save at most those figures.
+
 What the gates cost
 -------------------
 
