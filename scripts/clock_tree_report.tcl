@@ -24,7 +24,15 @@ foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $::env(CLOCK_TREE_OUT) $corner.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
