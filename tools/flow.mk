@@ -22,6 +22,7 @@ SYNTHESIS_COMMAND = FLOW_HOME=$(FLOW_HOME) \
 LAYOUT_MAKE = SCAN_EN_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
 	FLOW_ROOT=$(CURDIR) \
+	LAYER_PARASITICS_FILE=$(abspath tools/parasitics.tcl) \
 	WORK_HOME=$(abspath $(FLOW_DIR)/orfs) \
 	OPENROAD_EXE=$(shell command -v $(PLACE_ROUTE)) \
 	NUM_CORES=$(FLOW_THREADS)
