@@ -1,8 +1,3 @@
-# CLOCK WIRES
-# The platform's clock wire (51 ohm/um) is far above M5's 19, where the tree's
-# trunks run; the tree is sized for what it will get.
-set_wire_rc -clock -layer M5
-
 # SLICE REGISTERS
 # Placement left every slice register on its site. They stay there from now on,
 # so the legalization after hold repair moves the buffers around them instead.

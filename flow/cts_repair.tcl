@@ -80,12 +80,22 @@ foreach entry $::memory_clock_pins {
 # TIMING REPAIR
 # Port budgets follow the tree, so the constraints are read again now that it
 # stands, and repair runs after that.
+set_propagated_clock [all_clocks]
+global_connect
+detailed_placement
+
+# CLOCK BALANCE
+source $::env(FLOW_ROOT)/flow/clock_balance.tcl
+clock_balance clk
+global_connect
+
+# SCAN ORDER
+source $::env(FLOW_ROOT)/flow/scan.tcl
+reorder_scan_chains
+
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-global_connect
-detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 

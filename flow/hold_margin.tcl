@@ -1,14 +1,16 @@
 # HOLD MARGIN AT PORTS AND MEMORIES
-# Two kinds of path keep more hold slack than the block-wide margin, which is
-# kept small for the scan links' sake. A path from an input port is timed again
-# at the top against the neighbour's launch, where hold reads a few ps worse
-# than in the block alone. A path into a memory is timed against a typical view
-# only, so its hold at the fast corner is an estimate. Each such path with less
-# hold slack than the margin, and setup slack to spare, gets a buffer by its
-# driver, out of the registers' bit-sliced columns.
-set ::hold_margin_ps 12.0
+# The flow's extraction equals sign-off's, so the margins cover only what the
+# block's own timing cannot see (specification, Hold repair). A path from an
+# input port is timed again at the top against the neighbour's launch, where
+# hold reads a few ps worse than in the block alone. A path into a memory is
+# timed against a typical view only, so its hold at the fast corner is an
+# estimate. Each such path with less hold slack than its margin, and setup
+# slack to spare, gets a buffer by its driver, out of the registers'
+# bit-sliced columns.
+set ::port_hold_margin_ps 6.0
+set ::memory_hold_margin_ps 12.0
 set ::hold_margin_setup_ps 100.0
-set ::register_hold_margin_ps 8.0
+set ::register_hold_margin_ps 6.0
 set ::hold_margin_nets {}
 
 proc memory_input_pins {} {
@@ -55,14 +57,14 @@ proc pad_hold_paths {paths name} {
 
 proc pad_port_and_memory_hold {} {
   set ports [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
-    -group_path_count 1000 -endpoint_path_count 1 -slack_max $::hold_margin_ps]
+    -group_path_count 1000 -endpoint_path_count 1 -slack_max $::port_hold_margin_ps]
   puts "hold margin: [pad_hold_paths $ports port_hold] input port paths padded"
   set memories [find_timing_paths -to [memory_input_pins] -path_delay min \
-    -group_path_count 5000 -endpoint_path_count 1 -slack_max $::hold_margin_ps]
+    -group_path_count 5000 -endpoint_path_count 1 -slack_max $::memory_hold_margin_ps]
   puts "hold margin: [pad_hold_paths $memories memory_hold] memory input paths padded"
 }
 
-# After routing, every other path keeps 8 ps as well. Flat timing of a block
+# After routing, every other path keeps 6 ps as well. Flat timing of a block
 # inside a chip has read hold 4 to 6 ps worse than the block alone, and the
 # tree stage's 5 ps margin rests on global route parasitics.
 proc pad_register_hold {} {

@@ -176,3 +176,98 @@ proc stitch_scan_chains {} {
   stitch_chain $::scan_ring_chain $chain
   puts "scan: chain $::scan_ring_chain, [llength $chain] flops of ring_clk"
 }
+
+# REORDER BY CLOCK LEAF
+# Once the tree stands, each chain keeps its flops but takes them leaf by leaf,
+# so that nearly every link joins two flops on one leaf net. A link between
+# leaves sees their whole skew with the timing derates on top, and such short
+# paths took most of the hold buffers of the first gated layouts.
+proc scan_chain_flops {index} {
+  set block [ord::get_db_block]
+  set port_load [lindex [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] 0]
+  set net [[[$port_load getInst] findITerm Y] getNet]
+  set flops {}
+  while {1} {
+    set next ""
+    set pending [list $net]
+    while {[llength $pending] && $next eq ""} {
+      set current [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[string match SDFH* $master] && $pin eq "SI"} { set next $inst; break }
+        if {[string match BUF* $master] && ![string match *_port_buffer [$inst getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} break
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $flops
+}
+
+proc reorder_scan_chains {} {
+  set block [ord::get_db_block]
+  set band [expr {max(1, int([[$block getCoreArea] dy] / 24))}]
+  set before 0
+  set after 0
+  set removed 0
+  for {set index 0} {$index < $::scan_chain_count} {incr index} {
+    set flops [scan_chain_flops $index]
+    set leaves {}
+    set previous ""
+    foreach inst $flops {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous ne "" && $leaf ne $previous} { incr before }
+      set previous $leaf
+      dict lappend leaves $leaf $inst
+    }
+
+    # Leaves in the chain's serpentine order of their first flop, flops by location within.
+    set ordered {}
+    dict for {leaf insts} $leaves { lappend ordered {*}[scan_order $insts $band] }
+    if {[scan_first_stage [[lindex $ordered end] getName]]} {
+      set ordered [linsert [lrange $ordered 0 end-1] end-1 [lindex $ordered end]]
+    }
+
+    # Rewire SI pins, and the scan output's buffer, to the new order.
+    set port_load [lindex [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] 0]
+    set source [[[$port_load getInst] findITerm Y] getNet]
+    set old_nets {}
+    set previous ""
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      lappend old_nets [$si getNet]
+      $si disconnect
+      $si connect $source
+      set source [[$inst findITerm QN] getNet]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      if {$previous ne "" && $leaf ne $previous} { incr after }
+      set previous $leaf
+    }
+    set out_buffer [$block findInst [string map {[ _ ] {}} "scan_out\[$index\]_port_buffer"]]
+    set out_input [$out_buffer findITerm A]
+    lappend old_nets [$out_input getNet]
+    $out_input disconnect
+    $out_input connect $source
+
+    # Buffers that carried only the old links now drive nothing.
+    foreach net $old_nets {
+      while {$net ne "NULL" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]] || [string match *_port_buffer [$driver getName]]} break
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+      }
+    }
+  }
+  puts "scan: links between clock leaves $before before reordering, $after after; $removed link buffers removed"
+}
