@@ -15,8 +15,8 @@ Views
 ``make handoff`` writes every view into ``build/handoff/`` from the final routed
 layout, and checks each one (``build/handoff/checks.txt``). It builds the layout first
 when the build folder holds none, and ``make signoff`` runs it on the same build as the
-sign-off. The figures in these notes come from the layout of run 020 (release 1.1) and
-its whole sign-off run ``full11``.
+sign-off. The figures in these notes come from the layout of run 023 (release 1.2) and
+its whole sign-off run ``full12``.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,8 @@ Clocks
      - M5
 
 Insertion delay and skew over every clock pin, memories included, from extracted
-parasitics (``make layout-checks`` on the layout of run 020):
+parasitics (``make layout-checks`` on the layout of run 023, release 1.2). The
+neighbours launch their ports from the same root, so they must allow for these:
 
 .. list-table::
    :header-rows: 1
@@ -100,25 +101,28 @@ parasitics (``make layout-checks`` on the layout of run 020):
      - ``ring_clk`` insertion
      - ``ring_clk`` skew
    * - SS
-     - 205.2 ps
-     - 55.8 ps
-     - 82.4 ps
-     - 7.4 ps
+     - 315.9 ps
+     - 34.2 ps
+     - 91.7 ps
+     - 0.9 ps
    * - TT
-     - 148.9 ps
-     - 39.8 ps
-     - 60.9 ps
-     - 5.4 ps
+     - 233.8 ps
+     - 32.9 ps
+     - 67.3 ps
+     - 1.0 ps
    * - FF
-     - 117.2 ps
-     - 31.1 ps
-     - 48.7 ps
-     - 4.2 ps
+     - 187.2 ps
+     - 31.5 ps
+     - 53.5 ps
+     - 1.2 ps
+
+Release 1.1 published 205.2 ps of insertion at SS from a report that read no wire
+parasitics. Its layout had 335.8 ps at SS, 245.1 ps at TT and 195.3 ps at FF (run 022).
 
 The mean ``clk`` arrival at the port registers, counted from the clock pin with the
-sign-off's input transition, is 271 ps at SS, 198 ps at TT and
-157 ps at FF, and no port register is more than 27 ps from it
-(sign-off run ``full11``). The port registers lie on five branches: the free tree, the
+sign-off's input transition, is 277 ps at SS, 202 ps at TT and
+159 ps at FF, and no port register is more than 20 ps from it
+(sign-off run ``full12``). The port registers lie on five branches: the free tree, the
 pass gate (``hid_ready``), the gradient gate (the gradient port's outputs), the merge
 gate (the link's outputs and LSE report) and the weight loader's gate. The memory clock pins hang on the register tree, so the
 block has no separate macro tree to balance against.
@@ -141,9 +145,9 @@ Every gate's test enable is ``scan_en``, so every gate is open in ``shift``, and
 against the gate's own clock pin, which is earlier than the registers behind it; the
 chip's timing must keep gating checks enabled. The gates open for the work each unit
 does and close when the block is idle: with the clocks running and no traffic after
-reset every gate is closed, and the block's logic draws 1.13 mW at TT (``make
-idle-power``, run 020), against 18.3 mW in release 1.0. On the workload the block draws
-44.1 mW at TT, the memories counted at their specified 16.0 mW.
+reset every gate is closed, and the block's logic draws 1.11 mW at TT (``make
+idle-power``, run 023), against 18.3 mW in release 1.0. On the workload the block draws
+43.9 mW at TT, the memories counted at their specified 16.0 mW.
 
 
 Port budgets
@@ -235,9 +239,9 @@ from the ``VDD`` columns, and every bump whose 16 um pad lies over the die, the 
 centred on the die: 10 columns, ``VDD`` first, from x = 10.9 um, and rows at y = 32.2,
 82.2 and 132.2 um. Each bump feeds the M9 straps under its pad, at the bump's height
 (the feed points are listed under ``[power]`` in ``signoff/xent_shard.toml``). The
-memories count their specified power (1.0, 1.6 and 2.8 mW). At the workload's 44.1
-mW the static drop is 1.29% on ``VDD`` and 0.84% on ``VSS``, of the block's share
-of 2% (14 mV at the typical 0.7 V, sign-off run ``full11``). A chip whose bumps stand
+memories count their specified power (1.0, 1.6 and 2.8 mW). At the workload's 43.9
+mW the static drop is 1.19% on ``VDD`` and 0.55% on ``VSS``, of the block's share
+of 2% (14 mV at the typical 0.7 V, sign-off run ``full12``). A chip whose bumps stand
 elsewhere over the block must analyse the drop again.
 
 
@@ -245,7 +249,7 @@ Hold margins
 ============
 
 The layout keeps more hold slack than the sign-off's zero on three kinds of path, each
-measured on the flow's own extraction at FF:
+measured on the flow's own extraction at FF, which equals sign-off's:
 
 .. list-table::
    :header-rows: 1
@@ -255,19 +259,20 @@ measured on the flow's own extraction at FF:
      - Margin
      - Why
    * - from input ports
-     - 12 ps
+     - 6 ps
      - the chip times them again against the neighbour's launch
    * - into the memories
      - 12 ps
      - the memories' timing views are typical only
    * - every other path
-     - 8 ps after routing, 5 ps at the tree stage
+     - 6 ps after routing, 5 ps at the tree stage
      - flat timing inside a chip reads hold a few ps worse than the block alone
 
-The worst hold in sign-off run ``full11`` is +7.4 ps at FF, from lane 2's fill data
+The worst hold in sign-off run ``full12`` is +7.4 ps at FF, from lane 3's fill data
 register into its weight bank's write data, a memory input path whose view is typical
-only. The flow padded that path to at least 12 ps on its own extraction, so sign-off reads
-it at least 4.6 ps lower. The fill data register now sits behind the lane's fill gate.
+only. The route ECO pads every memory input under 12 ps on the flow's extraction, which
+equals sign-off's, and left this one at 7.4 ps at sign-off; the flow's own timing of it
+was not traced (run 023).
 
 
 Memory timing views
@@ -303,7 +308,7 @@ folder. The placement hook releases the registers for legalization, and the tree
 sets them FIRM again from the sites file, so that hold and timing repair move other
 cells around them. ``scripts/bitslice_share`` measures the figure: the share of each
 lane's registers within 2 um of their site in the final DEF, at least 95% a lane. The
-layout of run 020 keeps 100% in every lane.
+layout of run 023 keeps 100% in every lane.
 
 
 Resets
@@ -421,11 +426,9 @@ The interface specification gives each rule in full and the merge latency that f
 Known weaknesses
 ================
 
-* Global routing of run 020 ends 28 tracks over the router's adjusted
-  capacity, in the lane columns and along the lower edge of the weight banks. Detailed routing ends with
-  no violation, and sign-off's routing and DRC checks pass.
-* The clock skew at SS is 55.8 ps against the limit of 60 ps, between the merge unit's
-  registers and the lanes' accumulator words behind their second-level gates.
+* Global routing of run 023 ends 44 tracks over the router's adjusted capacity
+  (28 in release 1.1). Detailed routing ends with no violation, and sign-off's routing
+  and DRC checks pass.
 * The memories' timing views are typical only (see above), so every figure on a path
   through a memory is an estimate.
 * The gradient port sends at most one beat every 2 cycles (interface specification,

@@ -1128,23 +1128,37 @@ Clock tree
 ----------
 
 ``clk`` enters at the middle of the south edge. The tree is built from BUFx12, BUFx8 and
-BUFx4 (LVT) with the skew bounded at 40 ps and the sink slew at 55 ps, and its wires are
-sized for M5, where the trunks run. Clock nets route on M4 and above.
+BUFx4 (LVT) with the skew bounded at 40 ps and the sink slew at 55 ps. Clock nets route
+on M4 and above. Every layout stage forecasts wires from the extraction rules that
+sign-off extracts with, and the cut resistances are set in the database at the
+floorplan, so the flow's own extraction equals sign-off's.
 
 The 13 macro clock pins are taken off the net before the tree is built, because the
 builder would give them a tree of their own, clocked well ahead of the flops. Once the
 register tree stands, each macro gets a BUFx12 in its own pin channel, 3 um west of its
-clock pin, fed from the input of the leaf buffer nearest the pin. The memory is then
-clocked like that leaf's registers without a long leaf wire. The search for that leaf
-stops at clock gates. A macro's clock pin loads about as much as a whole leaf, so its
-buffer is as strong as a leaf driver. Behind a BUFx4 the memories were the latest clock
-pins, 59.8 ps after the earliest register at SS (run 013).
+clock pin, fed from the input of the leaf buffer nearest the pin. The search for that
+leaf stops at clock gates. A macro's clock pin loads about as much as a whole leaf, so
+its buffer is as strong as a leaf driver.
 
 There are 52 clock gates (see `Clock gating`_). The tree builder treats a gate's clock
-pin as a sink of the tree above it and builds a tree below it.
+pin as a sink of the tree above it and builds a tree below it. It balances the gated
+branches on its own wire model, and on release 1.1's extracted layout the memories and
+lane registers came up to 63 ps after the merge unit's registers (run 022). The tree
+stage therefore evens the branches out itself, on a global route of the tree that is
+priced by the extraction rules and came within 5 ps of extraction at every branch
+(run 023):
 
-``ring_clk`` drives only the ring node and its side of the register crossing, next to
-the south edge.
+* Each memory whose clock comes after the registers' median, less 4 ps, is fed from the
+  net one level above its leaf. Its 50 ps input hold then needs fewer buffers.
+* In up to six rounds, every clock gate or leaf driver whose earliest sink lies more
+  than 8 ps below the window gets a BUFx2 in front of its clock input. The window is the
+  24 ps below the latest sink, and a node is delayed only where its latest sink lies at
+  least 24 ps below the latest of all, which is the most that one such buffer added.
+  The highest such node in each branch is taken first.
+
+The 24 ps window on global routes gave 34 ps of skew at SS after extraction, against the
+bound of 40 that the tree builder is given. ``ring_clk`` drives only the ring node and
+its side of the register crossing, next to the south edge.
 
 The slice registers are held FIRM on their sites from the start of the tree stage, so
 that legalization after hold repair moves the new buffers around them.
@@ -1153,66 +1167,75 @@ that legalization after hold repair moves the new buffers around them.
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Figure (run 020, extracted)
+   * - Figure (run 023, extracted)
      - SS
      - TT
      - FF
-   * - ``clk`` arrival at the free registers and memories
-     - 164.7 to 202.8 ps
-     - 121.5 to 148.8 ps
-     - 96.0 to 117.2 ps
-   * - ``clk`` arrival behind the unit gates
-     - 149.4 to 181.0 ps
-     -
-     -
-   * - ``clk`` arrival behind the lane gates, second level included
-     - 174.6 to 205.2 ps
-     -
-     -
    * - ``clk`` insertion delay (largest, memories included)
-     - 205.2 ps
-     - 148.9 ps
-     - 117.2 ps
+     - 315.9 ps
+     - 233.8 ps
+     - 187.2 ps
    * - ``clk`` skew (memories included)
-     - 55.8 ps
-     - 39.8 ps
-     - 31.1 ps
+     - 34.2 ps
+     - 32.9 ps
+     - 31.5 ps
    * - ``ring_clk`` insertion delay and skew
-     - 82.4 ps, 7.4 ps
-     - 60.9 ps, 5.4 ps
-     - 48.7 ps, 4.2 ps
+     - 91.7 ps, 0.9 ps
+     - 67.3 ps, 1.0 ps
+     - 53.5 ps, 1.2 ps
 
-The limits are 380 ps of insertion delay and 60 ps of skew at every corner. The spread
-lies between the merge unit's registers, the earliest, and the accumulator words behind
-the lanes' second-level gates, the latest. The tree builder balanced the branches
-within 34 ps on its own estimate, which placed the unit gates' registers level with
-the lanes'. After extraction they came 20 to 35 ps ahead, so the margin of 4.2 ps at SS
-is the thinnest of the tree's figures. The memory clock figures use the pin
-loads of the macros' typical-only model and are estimates.
+The limits are 380 ps of insertion delay and 60 ps of skew at every corner. The memory
+clock figures use the pin loads of the macros' typical-only model and are estimates.
 
 Hold repair
 -----------
 
 Hold is repaired at the tree stage and at global route with a block-wide margin of 5 ps.
 Each scan link is a direct QN to SI path with 10 to 15 ps of hold slack at FF, so a
-larger block-wide margin pads thousands of them for nothing. Two kinds of path keep
-12 ps instead:
+larger block-wide margin pads thousands of them for nothing. Once the tree is balanced,
+and before hold repair, each scan chain is reordered by clock leaf: it keeps its flops
+but takes them leaf by leaf, each leaf's flops in the chain's serpentine order. Links
+between leaves see the leaves' whole skew with the derates on top, and run 022 found
+41% of release 1.1's hold buffers on scan links. The reorder cut the links between
+leaves from 6,702 to 1,460 (run 023).
 
-* Paths from input ports, which the top times again against the neighbour's launch,
-  where hold reads a few ps worse than in the block alone.
-* Paths into the memories, whose timing views are typical only, so that their hold at
-  FF is an estimate.
+The margins follow from run 022's comparison of the flow's timing with sign-off's on
+every endpoint. The flow reads the same SDC with its derates, and with the cut
+resistances set its extraction gives sign-off's SPEF exactly, so the block's own gap is
+0 ps. What remains is what the block's timing cannot see:
 
-Each such path with less than 12 ps of hold slack and at least 100 ps of setup slack gets
-a BUFx2 by its driver, outside the bit-sliced columns. This is done at the tree stage on
-placement parasitics and again after detailed routing on extracted ones, because routed
-wires took up to 10 ps of hold slack from memory input paths. The second round is an
-ECO on the routed database: the new buffers are legalized around locked cells, and only
-the nets that they cut are routed again. A buffer in front of one bank's pin unloads the
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Paths
+     - margin
+     - Reason
+   * - input ports
+     - 6 ps
+     - the top times them again against the neighbour's launch, where flat timing reads
+       hold 4 to 6 ps worse than the block alone
+   * - register to register, after routing
+     - 6 ps
+     - the same flat timing at the top
+   * - memory inputs
+     - 12 ps
+     - the memories' timing views are typical only, so their hold at FF is an estimate
+   * - every path, tree stage and global route
+     - 5 ps
+     - global routes of the balanced tree came within 5 ps of extraction
+
+Each input port or memory path with less hold slack than its margin and at least
+100 ps of setup slack gets a BUFx2 by its driver, outside the bit-sliced columns. This is
+done at the tree stage on placement parasitics and again after detailed routing on
+extracted ones, with the register margin added there. The second round is an ECO on
+the routed database: the new buffers are legalized around locked cells, and only the
+nets that they cut are routed again. A buffer in front of one bank's pin unloads the
 driver that it shares with the other bank's pin, which then loses hold slack, so the
-round repeats on a fresh extraction until it finds no path under the margin. In run 016
-three rounds padded 12, 5 and 3 memory input paths and 3 input port paths, and a fourth
-found none.
+round repeats on a fresh extraction until it finds no path under the margin.
+
+Setup is repaired to 30 ps at the tree stage and at global route, on the flow's own view,
+so that sign-off reads at least 30 ps at SS.
 
 Power grid
 ----------
