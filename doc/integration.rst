@@ -426,7 +426,7 @@ The interface specification gives each rule in full and the merge latency that f
 Known weaknesses
 ================
 
-* Global routing of run 023 ends 44 tracks over the router's adjusted capacity
+* Global routing of run 023 ends 51 tracks over the router's adjusted capacity
   (28 in release 1.1). Detailed routing ends with no violation, and sign-off's routing
   and DRC checks pass.
 * The memories' timing views are typical only (see above), so every figure on a path

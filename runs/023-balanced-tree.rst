@@ -130,9 +130,9 @@ Results
    * - static drop, VDD and VSS
      - 1.29%, 0.84%
      - 1.19%, 0.55%
-   * - global route overflow
+   * - global route overflow (final congestion report)
      - 28 tracks
-     - 44 tracks on 44 edges
+     - 51 tracks (19 on M6, 15 on M4, 12 on M2)
    * - placed cells (no fillers or taps)
      - 95,641
      - 90,767
@@ -177,7 +177,8 @@ the path that they pad (``scripts/hold_buffers``, sign-off's FF SPEF of ``full12
 
 Three things rose. Setup repair to 30 ps took the SLVT share from 2.8% to 4.9%. The lanes' result registers now come early against the logit buffer's,
 which they feed, and 169 buffers pad those paths. Global route overflow rose from 28 to
-44 tracks; where the new edges lie was not examined. Detailed routing ends with no
+51 tracks (44 after the repairs' incremental routes); where the new edges lie was not
+examined. Detailed routing ends with no
 violation, and sign-off's routing and DRC checks pass.
 
 .. code-block:: text

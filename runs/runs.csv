@@ -21,4 +21,4 @@ run,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_um2,note
 020-clock-gating,signoff,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,52 clock gates (46 new) from 4bcfc26; 44.06 mW on the workload (goal 49.2) and 1.13 mW idle; skew 55.8 ps at SS; 5920 + 2562 hold buffers; full10 and full11 (--record) pass
 021-release-1.1,signoff,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,fresh clone of 0a943bd: make signoff 10 of 10 steps; record equal to full11; make handoff 13 checks; signoff --release passes
 022-clock-tree-measure,none,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,no build: release 1.1's clock on sign-off's SPEF 335.8 ps insertion and 62.9 ps skew at SS (the clock tree report had read no wire parasitics); hold buffers 41% scan links and 38% memory inputs; flow against sign-off differs only by cut resistance
-023-balanced-tree,signoff,5,49.1,0,+7.4 ps at FF (sign-off); 0 violations,44,0,26542,58de5cc: forecast from extraction rules; tree balanced on global routes (251 delay buffers); chains by clock leaf; skew 34.2/32.9/31.5 ps SS/TT/FF; 2568 + 830 hold buffers; 43.85 mW; full12 --record passes
+023-balanced-tree,signoff,5,49.1,0,+7.4 ps at FF (sign-off); 0 violations,51,0,26542,58de5cc: forecast from extraction rules; tree balanced on global routes (251 delay buffers); chains by clock leaf; skew 34.2/32.9/31.5 ps SS/TT/FF; 2568 + 830 hold buffers; 43.85 mW; full12 --record passes
