@@ -249,7 +249,7 @@ Hold margins
 ============
 
 The layout keeps more hold slack than the sign-off's zero on three kinds of path, each
-measured on the flow's own extraction at FF, which equals sign-off's:
+measured on the flow's own extraction at FF:
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +270,9 @@ measured on the flow's own extraction at FF, which equals sign-off's:
 
 The worst hold in sign-off run ``full12`` is +7.4 ps at FF, from lane 3's fill data
 register into its weight bank's write data, a memory input path whose view is typical
-only. The route ECO pads every memory input under 12 ps on the flow's extraction, which
-equals sign-off's, and left this one at 7.4 ps at sign-off; the flow's own timing of it
-was not traced (run 023).
+only. The flow's own extraction read it at 13.2 ps, over the 12 ps memory margin. That
+extraction reads hold at FF up to 8.2 ps better than sign-off's (run 023), so a chip
+that times the block again should expect its own figures, not the flow's margins.
 
 
 Memory timing views

@@ -1131,7 +1131,7 @@ Clock tree
 BUFx4 (LVT) with the skew bounded at 40 ps and the sink slew at 55 ps. Clock nets route
 on M4 and above. Every layout stage forecasts wires from the extraction rules that
 sign-off extracts with, and the cut resistances are set in the database at the
-floorplan, so the flow's own extraction equals sign-off's.
+floorplan, because the technology LEF gives the cuts none.
 
 The 13 macro clock pins are taken off the net before the tree is built, because the
 builder would give them a tree of their own, clocked well ahead of the flops. Once the
@@ -1201,8 +1201,8 @@ leaves from 6,702 to 1,460 (run 023).
 
 The margins follow from run 022's comparison of the flow's timing with sign-off's on
 every endpoint. The flow reads the same SDC with its derates, and with the cut
-resistances set its extraction gives sign-off's SPEF exactly, so the block's own gap is
-0 ps. What remains is what the block's timing cannot see:
+resistances set the open extractor gives sign-off's SPEF exactly, so the margins were
+set for what the block's timing cannot see:
 
 .. list-table::
    :header-rows: 1
@@ -1224,6 +1224,14 @@ resistances set its extraction gives sign-off's SPEF exactly, so the block's own
    * - every path, tree stage and global route
      - 5 ps
      - global routes of the balanced tree came within 5 ps of extraction
+
+The flow's own extraction runs in the place-and-route tool, and run 023 found that it
+does not give sign-off's SPEF exactly. On every endpoint of run 023's layout it reads
+hold at FF 0.7 ps better than sign-off on average and up to 8.2 ps better (memory
+inputs up to 7.4 ps, scan links 5.4 ps). The 6 ps margins therefore do not cover that
+gap in full. Sign-off's worst hold is +7.4 ps on this layout, but a path that the flow
+leaves at 6 ps could read -2 ps at sign-off. Margins of 10 ps, or a route ECO timed on
+the open extractor's SPEF, would close it; neither was built for release 1.2.
 
 Each input port or memory path with less hold slack than its margin and at least
 100 ps of setup slack gets a BUFx2 by its driver, outside the bit-sliced columns. This is

@@ -61,8 +61,8 @@ export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75
 # Every scan link is a direct QN to SI path with 10 to 15 ps of hold slack at
 # the fast corner, so a margin of 15 padded thousands of them for nothing.
 export HOLD_SLACK_MARGIN = 5
-# The flow's extraction equals sign-off's, so repairing setup to 30 ps on the
-# flow's own view leaves 30 ps at sign-off.
+# Setup is repaired to 30 ps on the flow's own view, so that sign-off keeps at
+# least that at SS.
 export SETUP_SLACK_MARGIN = 30
 
 # ROUTING

@@ -1,12 +1,12 @@
 # HOLD MARGIN AT PORTS AND MEMORIES
-# The flow's extraction equals sign-off's, so the margins cover only what the
-# block's own timing cannot see (specification, Hold repair). A path from an
-# input port is timed again at the top against the neighbour's launch, where
-# hold reads a few ps worse than in the block alone. A path into a memory is
-# timed against a typical view only, so its hold at the fast corner is an
-# estimate. Each such path with less hold slack than its margin, and setup
-# slack to spare, gets a buffer by its driver, out of the registers'
-# bit-sliced columns.
+# The margins cover what the block's own timing cannot see, and part of the
+# gap between the flow's extraction and sign-off's (specification, Hold
+# repair). A path from an input port is timed again at the top against the
+# neighbour's launch, where hold reads a few ps worse than in the block alone.
+# A path into a memory is timed against a typical view only, so its hold at
+# the fast corner is an estimate. Each such path with less hold slack than its
+# margin, and setup slack to spare, gets a buffer by its driver, out of the
+# registers' bit-sliced columns.
 set ::port_hold_margin_ps 6.0
 set ::memory_hold_margin_ps 12.0
 set ::hold_margin_setup_ps 100.0

@@ -18,8 +18,8 @@ What changed
 ------------
 
 * Every stage forecasts wires from the extraction rules that sign-off extracts with, and
-  the cut resistances are set in the database at the floorplan, so the flow's own
-  extraction now equals sign-off's. The clock wire setting of M5 is gone.
+  the cut resistances are set in the database at the floorplan. The clock wire setting
+  of M5 is gone.
 * The tree stage routes the tree globally and measures each sink there. Each memory is
   fed from the net above its leaf, and clock gates and leaf drivers whose sinks come
   early get a BUFx2 in front of them, up to six rounds (specification, Clock tree).
@@ -193,6 +193,41 @@ violation, and sign-off's routing and DRC checks pass.
    PASS  ir           drop/VDD 1.19 %, drop/VSS 0.55 %
    PASS  mutants      30 of 30 caught (2 proved equivalent); control 19 of 20, survivor 104
    SIGNOFF PASS xent_shard: 28 passed
+
+The flow's extraction against sign-off's
+----------------------------------------
+
+Run 022 found that the open extractor with the cut resistances gives sign-off's SPEF
+exactly, and the hold margins were set on that. The flow extracts in the
+place-and-route tool, though. Timing ``full12``'s layout on the flow's final SPEF
+(``6_final.spef``) with ``scripts/slack_gap.tcl`` and comparing each endpoint with
+sign-off's slack gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoints
+     - hold at FF, sign-off minus flow
+     - setup at SS, sign-off minus flow
+   * - all (34,648 and 34,654)
+     - -0.7 ps mean, -8.2 ps worst
+     - +3.7 ps mean, -24.5 ps worst
+   * - memory inputs
+     - -2.5 ps mean, -7.4 ps worst
+     - +5.9 ps mean, -6.2 ps worst
+   * - scan links
+     - -0.4 ps mean, -5.4 ps worst
+     - +1.2 ps mean, -7.6 ps worst
+   * - the 20 worst at sign-off
+     - -1.1 ps mean, -5.9 ps worst
+     - +5.4 ps mean, +0.5 ps worst
+
+So the flow reads hold up to 8.2 ps better than sign-off, more than the 6 ps margins
+of input port and register paths. The worst hold at sign-off, +7.4 ps into lane 3's
+bank, read 13.2 ps in the flow, over the memory margin of 12 ps, so the route ECO left
+it. Sign-off passes on this layout, but the margins do not cover the gap in full; this
+stays open for the next release (specification, Hold repair).
 
 Not done: shift mode was not compared with the flow; the balance reads the slow corner
 only, so FF skew (31.5 ps) follows from it rather than being balanced.
