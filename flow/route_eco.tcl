@@ -8,12 +8,18 @@
 source $::env(FLOW_ROOT)/flow/hold_margin.tcl
 set block [ord::get_db_block]
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+set def $::env(RESULTS_DIR)/5_2_route_eco.def
+set log_dir $::env(LOG_DIR)
 
 for {set round 1} {$round <= 4} {incr round} {
   # EXTRACT
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  # The place-and-route tool's own extractor read hold at FF up to 8.2 ps better
+  # than sign-off's on run 023's layout, more than the margins, so the routed
+  # layout goes out as DEF and the open extractor that sign-off runs writes its
+  # parasitics, with the same rules and cut resistances.
+  write_def $def
+  exec env LAYOUT_DEF=$def SPEF_OUT=$spef \
+    openroad -exit -no_init $::env(FLOW_ROOT)/flow/extract_rc.tcl >& $log_dir/5_2_route_eco_extract_$round.log
   # Read for each corner, or the fast corner keeps the global route estimate.
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
@@ -54,4 +60,4 @@ for {set round 1} {$round <= 4} {incr round} {
   global_route -end_incremental
   detailed_route {*}$::all_args
 }
-file delete $spef
+file delete $spef $def

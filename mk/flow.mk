@@ -19,10 +19,10 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-FLOORPLAN_INPUTS = tools/parasitics.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_memory_straps.tcl flow/scan.tcl constraints/func.sdc
+FLOORPLAN_INPUTS = tools/parasitics.tcl flow/floorplan.tcl flow/cut_resistance.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_memory_straps.tcl flow/scan.tcl constraints/func.sdc
 PLACE_INPUTS = flow/bitslice.tcl flow/place.tcl
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/hold_margin.tcl
-ROUTE_INPUTS = flow/route_eco.tcl flow/hold_margin.tcl
+ROUTE_INPUTS = flow/route_eco.tcl flow/hold_margin.tcl flow/extract_rc.tcl flow/cut_resistance.tcl
 FINAL_INPUTS = flow/final_rc.tcl
 
 .PHONY: synth floorplan place cts route final FORCE
