@@ -1,6 +1,6 @@
 # LAYOUT
-# HANDOFF_STEP is layout (abstract and netlist), corner (parasitics and timing
-# model at HANDOFF_CORNER) or mode (constraints of HANDOFF_MODE).
+# HANDOFF_STEP is layout (abstract and netlist), corner (timing model at
+# HANDOFF_CORNER, on its SPEF) or mode (constraints of HANDOFF_MODE).
 set step $::env(HANDOFF_STEP)
 set out $::env(HANDOFF_OUT)
 set corners $::env(HANDOFF_CORNERS)
@@ -44,15 +44,9 @@ if {$step eq "layout"} {
 # PARASITICS
 # The port budgets take their reference register from the clock arrivals, so
 # the wires are read before the constraints, and again after their set_load.
-# Layer and via resistance come from the platform and the final report's
-# settings, as in the flow's own last extraction.
+# The SPEF of each corner is sign-off's extraction, written before this step.
 if {$step eq "corner"} {
   set corner $::env(HANDOFF_CORNER)
-  foreach script $::env(HANDOFF_RC_SCRIPTS) {
-    source $script
-  }
-  extract_parasitics -ext_model_file $::env(HANDOFF_RC_RULES)
-  write_spef $out/xent_shard_$corner.spef
   set spef_files [list $corner $out/xent_shard_$corner.spef]
 } else {
   set spef_files {}

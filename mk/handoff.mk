@@ -8,10 +8,11 @@ HANDOFF_MODES = func shift
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
 HANDOFF_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x256
 
-HANDOFF_LEFS = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef \
-	$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-	$(HANDOFF_MACROS:%=$(HANDOFF_PLATFORM)/lef/%.lef)
+HANDOFF_TECH_LEF = $(HANDOFF_PLATFORM)/lef/asap7_tech_1x_201209.lef
+HANDOFF_CELL_LEFS = $(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(HANDOFF_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+HANDOFF_MACRO_LEFS = $(HANDOFF_MACROS:%=$(HANDOFF_PLATFORM)/lef/%.lef)
+HANDOFF_LEFS = $(HANDOFF_TECH_LEF) $(HANDOFF_CELL_LEFS) $(HANDOFF_MACRO_LEFS)
 
 # The memories have a typical view only, which serves every corner.
 handoff_liberty = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT SLVT, \
@@ -24,9 +25,7 @@ HANDOFF_ENV = HANDOFF_OUT=$(abspath $(HANDOFF_DIR)) \
 	HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	HANDOFF_LIBERTY_ss="$(call handoff_liberty,SS)" \
 	HANDOFF_LIBERTY_tt="$(call handoff_liberty,TT)" \
-	HANDOFF_LIBERTY_ff="$(call handoff_liberty,FF)" \
-	HANDOFF_RC_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules \
-	HANDOFF_RC_SCRIPTS="$(HANDOFF_PLATFORM)/setRC.tcl $(abspath flow/final_rc.tcl)"
+	HANDOFF_LIBERTY_ff="$(call handoff_liberty,FF)"
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/xent_shard.gds \
 	$(HANDOFF_DIR)/xent_shard.lef \
@@ -51,7 +50,30 @@ $(HANDOFF_DIR)/xent_shard.lef $(HANDOFF_DIR)/xent_shard.v &: $(HANDOFF_DEF) flow
 	@$(HANDOFF_ENV) HANDOFF_STEP=layout $(HANDOFF_SHELL) flow/handoff.tcl > $(HANDOFF_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/layout.log; exit 1; }
 
-# TIMING MODELS AND PARASITICS
+# PARASITICS
+# The hand-off parasitics are sign-off's: the open extractor with the rules and
+# cut resistances that sign-off uses (flow/extract_rc.tcl). The place-and-route
+# tool's own extractor gave 8% more capacitance in all on run 024's layout, and
+# up to three times as much on single nets. One set of rules serves every
+# corner, as at sign-off, so each corner's SPEF is a copy of one extraction.
+HANDOFF_EXTRACT_ENV = LAYOUT_DEF=$(abspath $(HANDOFF_DEF)) \
+	SPEF_OUT=$(abspath $(HANDOFF_DIR)/views/extracted.spef) \
+	TECH_LEF=$(HANDOFF_TECH_LEF) \
+	SC_LEF="$(HANDOFF_CELL_LEFS)" \
+	ADDITIONAL_LEFS="$(HANDOFF_MACRO_LEFS)" \
+	RCX_RULES=$(HANDOFF_PLATFORM)/rcx_patterns.rules \
+	FLOW_ROOT=$(CURDIR)
+
+$(HANDOFF_DIR)/views/extracted.spef: $(HANDOFF_DEF) flow/extract_rc.tcl flow/cut_resistance.tcl
+	mkdir -p $(@D)
+	@echo "handoff: parasitics"
+	@$(HANDOFF_EXTRACT_ENV) openroad -exit -no_init flow/extract_rc.tcl > $(HANDOFF_DIR)/extract.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/extract.log; exit 1; }
+
+$(HANDOFF_DIR)/xent_shard_%.spef: $(HANDOFF_DIR)/views/extracted.spef
+	cp $< $@
+
+# TIMING MODELS
 # write_timing_model counts the driving cell of the clock port into every arc,
 # so the models are written from a copy of func.sdc without set_driving_cell
 # (sed drops those lines at build time, so the copy can't drift). Each corner
@@ -61,8 +83,8 @@ $(HANDOFF_DIR)/views/func.sdc: constraints/func.sdc
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -n set_driving_cell $@
 
-$(HANDOFF_DIR)/xent_shard_%.lib $(HANDOFF_DIR)/xent_shard_%.spef: $(HANDOFF_DEF) $(HANDOFF_DIR)/views/func.sdc flow/handoff.tcl flow/final_rc.tcl
-	@echo "handoff: parasitics and timing model at $*"
+$(HANDOFF_DIR)/xent_shard_%.lib: $(HANDOFF_DIR)/xent_shard_%.spef $(HANDOFF_DEF) $(HANDOFF_DIR)/views/func.sdc flow/handoff.tcl
+	@echo "handoff: timing model at $*"
 	@$(HANDOFF_ENV) HANDOFF_STEP=corner HANDOFF_CORNER=$* HANDOFF_SDC=$(abspath $(HANDOFF_DIR)/views/func.sdc) \
 	  $(HANDOFF_SHELL) flow/handoff.tcl > $(HANDOFF_DIR)/corner_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/corner_$*.log; exit 1; }
