@@ -1,16 +1,16 @@
 name,figure,value
 xent_shard,bench_lane_macs_per_cycle,4
 xent_shard,bench_merge_latency_cycles,37
-xent_shard,cell_area_um2,13706.3
+xent_shard,cell_area_um2,13707.3
 xent_shard,core_area_um2,38526.3
 xent_shard,die_area_um2,40587
 xent_shard,excepted_endpoints,496
 xent_shard,exceptions,14
-xent_shard,hold_slack_ns,0.007361
+xent_shard,hold_slack_ns,0.007562
 xent_shard,max_delays_ns,0.952
 xent_shard,period_ns,0.952
-xent_shard,power_mw,43.8531
+xent_shard,power_mw,43.8534
 xent_shard,setup_slack_ns,0.049078
 xent_shard,synth_cells,82996
 xent_shard,timed_endpoints,69308
-xent_shard,wire_length_um,652630
+xent_shard,wire_length_um,652742
