@@ -15,8 +15,8 @@ Views
 ``make handoff`` writes every view into ``build/handoff/`` from the final routed
 layout, and checks each one (``build/handoff/checks.txt``). It builds the layout first
 when the build folder holds none, and ``make signoff`` runs it on the same build as the
-sign-off. The figures in these notes come from the layout of run 023 (release 1.2) and
-its whole sign-off run ``full12``.
+sign-off. The figures in these notes come from the layout of run 024 (release 1.2) and
+its whole sign-off run ``full13``.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ its whole sign-off run ``full12``.
      - ``xent_shard.lef``
    * - netlist, without fill, tap and decap cells
      - ``xent_shard.v``
-   * - SPEF at SS, TT and FF
+   * - SPEF at SS, TT and FF, sign-off's extraction
      - ``xent_shard_ss.spef``, ``xent_shard_tt.spef``, ``xent_shard_ff.spef``
    * - Liberty timing models at SS, TT and FF
      - ``xent_shard_ss.lib``, ``xent_shard_tt.lib``, ``xent_shard_ff.lib``
@@ -39,6 +39,13 @@ its whole sign-off run ``full12``.
    * - slice placement script
      - ``flow/bitslice.tcl`` in the repository, with its sites file
        ``bitslice_sites.tsv`` from the flow's results folder
+
+The three SPEF files hold one extraction, made with the open extractor, the rules and
+the cut resistances that sign-off uses (``flow/extract_rc.tcl``); one set of rules serves
+every corner, as at sign-off. On release 1.2's layout it equals sign-off's SPEF apart
+from its date line, and the Liberty models are written on it (run 024). Release 1.1's
+SPEF came from the place-and-route tool's own extractor, which gave 8% more
+capacitance in all.
 
 The project's own SDC files (``constraints/``) set the port budgets against the mean
 clock arrival through a procedure of the sign-off tools. The hand-off SDC files are
@@ -88,7 +95,8 @@ Clocks
      - M5
 
 Insertion delay and skew over every clock pin, memories included, from extracted
-parasitics (``make layout-checks`` on the layout of run 023, release 1.2). The
+parasitics (``make layout-checks`` on the layout of run 024, release 1.2; the route ECO
+of run 024 left the tree of run 023 as it was, and every figure below came out equal). The
 neighbours launch their ports from the same root, so they must allow for these:
 
 .. list-table::
@@ -122,7 +130,7 @@ parasitics. Its layout had 335.8 ps at SS, 245.1 ps at TT and 195.3 ps at FF (ru
 The mean ``clk`` arrival at the port registers, counted from the clock pin with the
 sign-off's input transition, is 277 ps at SS, 202 ps at TT and
 159 ps at FF, and no port register is more than 20 ps from it
-(sign-off run ``full12``). The port registers lie on five branches: the free tree, the
+(sign-off run ``full13``). The port registers lie on five branches: the free tree, the
 pass gate (``hid_ready``), the gradient gate (the gradient port's outputs), the merge
 gate (the link's outputs and LSE report) and the weight loader's gate. The memory clock pins hang on the register tree, so the
 block has no separate macro tree to balance against.
@@ -241,7 +249,7 @@ centred on the die: 10 columns, ``VDD`` first, from x = 10.9 um, and rows at y =
 (the feed points are listed under ``[power]`` in ``signoff/xent_shard.toml``). The
 memories count their specified power (1.0, 1.6 and 2.8 mW). At the workload's 43.9
 mW the static drop is 1.19% on ``VDD`` and 0.55% on ``VSS``, of the block's share
-of 2% (14 mV at the typical 0.7 V, sign-off run ``full12``). A chip whose bumps stand
+of 2% (14 mV at the typical 0.7 V, sign-off run ``full13``). A chip whose bumps stand
 elsewhere over the block must analyse the drop again.
 
 
@@ -249,7 +257,7 @@ Hold margins
 ============
 
 The layout keeps more hold slack than the sign-off's zero on three kinds of path, each
-measured on the flow's own extraction at FF:
+taken after routing on sign-off's own extraction at FF:
 
 .. list-table::
    :header-rows: 1
@@ -268,11 +276,12 @@ measured on the flow's own extraction at FF:
      - 6 ps after routing, 5 ps at the tree stage
      - flat timing inside a chip reads hold a few ps worse than the block alone
 
-The worst hold in sign-off run ``full12`` is +7.4 ps at FF, from lane 3's fill data
-register into its weight bank's write data, a memory input path whose view is typical
-only. The flow's own extraction read it at 13.2 ps, over the 12 ps memory margin. That
-extraction reads hold at FF up to 8.2 ps better than sign-off's (run 023), so a chip
-that times the block again should expect its own figures, not the flow's margins.
+A path keeps its margin only where it has at least 100 ps of setup slack to give. The
+worst hold in sign-off run ``full13`` is +7.6 ps at FF, on a scan link inside the
+hidden-state ingress (``bcast_data[22]`` to ``bcast_data[20]``). Release 1.2's first
+layout (run 023) timed its route ECO on the place-and-route tool's own extraction,
+which read hold at FF up to 8.2 ps better than sign-off's; since run 024 the ECO
+extracts as sign-off does, so the margins hold on sign-off's wires.
 
 
 Memory timing views
@@ -308,7 +317,7 @@ folder. The placement hook releases the registers for legalization, and the tree
 sets them FIRM again from the sites file, so that hold and timing repair move other
 cells around them. ``scripts/bitslice_share`` measures the figure: the share of each
 lane's registers within 2 um of their site in the final DEF, at least 95% a lane. The
-layout of run 023 keeps 100% in every lane.
+layout of run 024 keeps 100% in every lane.
 
 
 Resets
@@ -426,7 +435,7 @@ The interface specification gives each rule in full and the merge latency that f
 Known weaknesses
 ================
 
-* Global routing of run 023 ends 51 tracks over the router's adjusted capacity
+* Global routing of runs 023 and 024 ends 51 tracks over the router's adjusted capacity
   (28 in release 1.1). Detailed routing ends with no violation, and sign-off's routing
   and DRC checks pass.
 * The memories' timing views are typical only (see above), so every figure on a path

@@ -1199,9 +1199,9 @@ between leaves see the leaves' whole skew with the derates on top, and run 022 f
 41% of release 1.1's hold buffers on scan links. The reorder cut the links between
 leaves from 6,702 to 1,460 (run 023).
 
-The margins follow from run 022's comparison of the flow's timing with sign-off's on
-every endpoint. The flow reads the same SDC with its derates, and with the cut
-resistances set the open extractor gives sign-off's SPEF exactly, so the margins were
+The margins were first set on run 022's comparison of the flow's timing with sign-off's
+on every endpoint. The flow reads the same SDC with its derates, and with the cut
+resistances set the open extractor gives sign-off's SPEF exactly, so the margins are
 set for what the block's timing cannot see:
 
 .. list-table::
@@ -1223,15 +1223,20 @@ set for what the block's timing cannot see:
      - the memories' timing views are typical only, so their hold at FF is an estimate
    * - every path, tree stage and global route
      - 5 ps
-     - global routes of the balanced tree came within 5 ps of extraction
+     - global routes of the balanced tree came within 5 ps of extraction; the route
+       ECO takes the margins above again on extracted wires
 
-The flow's own extraction runs in the place-and-route tool, and run 023 found that it
-does not give sign-off's SPEF exactly. On every endpoint of run 023's layout it reads
-hold at FF 0.7 ps better than sign-off on average and up to 8.2 ps better (memory
-inputs up to 7.4 ps, scan links 5.4 ps). The 6 ps margins therefore do not cover that
-gap in full. Sign-off's worst hold is +7.4 ps on this layout, but a path that the flow
-leaves at 6 ps could read -2 ps at sign-off. Margins of 10 ps, or a route ECO timed on
-the open extractor's SPEF, would close it; neither was built for release 1.2.
+The place-and-route tool extracts with its own engine, and run 023 found that it does
+not give sign-off's SPEF: on every endpoint of run 023's layout it read hold at FF
+0.7 ps better than sign-off on average and up to 8.2 ps better (memory inputs up to
+7.4 ps, scan links 5.4 ps), more than the 6 ps margins. Since run 024 the route ECO
+therefore writes the routed layout as DEF in each round and extracts it with the open
+extractor, the rules and the cut resistances that sign-off uses
+(``flow/extract_rc.tcl``). On run 024's final layout that script gives sign-off's SPEF
+byte for byte apart from its date line, so the margins after routing are taken on
+sign-off's wires and need not cover an extraction gap. The hand-off SPEF is the same
+extraction. The tree stage and global route still time on the tool's forecast, which
+the route ECO corrects.
 
 Each input port or memory path with less hold slack than its margin and at least
 100 ps of setup slack gets a BUFx2 by its driver, outside the bit-sliced columns. This is
