@@ -153,8 +153,8 @@ Every gate's test enable is ``scan_en``, so every gate is open in ``shift``, and
 against the gate's own clock pin, which is earlier than the registers behind it; the
 chip's timing must keep gating checks enabled. The gates open for the work each unit
 does and close when the block is idle: with the clocks running and no traffic after
-reset every gate is closed, and the block's logic draws 1.11 mW at TT (``make
-idle-power``, run 023), against 18.3 mW in release 1.0. On the workload the block draws
+reset every gate is closed, and the block's logic draws 1.105 mW at TT (``make
+idle-power`` in release 1.2's release run, run 025), against 18.3 mW in release 1.0. On the workload the block draws
 43.9 mW at TT, the memories counted at their specified 16.0 mW.
 
 

@@ -23,3 +23,4 @@ run,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_um2,note
 022-clock-tree-measure,none,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,no build: release 1.1's clock on sign-off's SPEF 335.8 ps insertion and 62.9 ps skew at SS (the clock tree report had read no wire parasitics); hold buffers 41% scan links and 38% memory inputs; flow against sign-off differs only by cut resistance
 023-balanced-tree,signoff,5,49.1,0,+7.4 ps at FF (sign-off); 0 violations,51,0,26542,58de5cc: forecast from extraction rules; tree balanced on global routes (251 delay buffers); chains by clock leaf; skew 34.2/32.9/31.5 ps SS/TT/FF; 2568 + 830 hold buffers; 43.85 mW; full12 --record passes
 024-sign-off-extraction,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,8f19fff and 9cc6b1c: route ECO and hand-off SPEF extracted as sign-off extracts (equal SPEF); 27 ECO pads (13 before); memory input hold at FF 7.4 -> 12.05 ps; hand-off readback equals sign-off; full13 --record passes
+025-release-1.2,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,fresh clone of 7955e72: make signoff 10 of 10 steps; record equal to full13 and final DEF identical to run 024; make handoff 13 checks; signoff --release passes (29)
