@@ -434,6 +434,35 @@ A label that names an empty lane of the last group (it is then a column of the n
 shard, or beyond the vocabulary) is outside this shard. No lane gets its one-hot here,
 and the token's loss is +0.0.
 
+Padding tokens
+--------------
+
+Release 1.3 gives the label 0x1FFFF (all ones) a meaning of its own. It marks a
+padding token, so a vocabulary has at most 131,071 columns (0 to 131,070).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Token with label 0x1FFFF
+     - release 1.2
+     - release 1.3
+   * - gradient beats
+     - ``p - onehot`` of each column, with the one-hot at column 131,071 where the
+       shard holds it
+     - every gradient +0.0, on every shard and in every column group
+   * - loss beat
+     - ``LSE - z_label`` on the shard that holds column 131,071, +0.0 on the others
+     - +0.0 on every shard, with the token index as before
+   * - max, sum of exponentials, LSE, link flits
+     - formed and exchanged as for any token
+     - unchanged
+
+The padding token keeps its place in the stream, and ``grad_valid``, ``grad_last`` and
+the beat count are as for any token. Every other token's outputs are those of release
+1.2, the gradient of column 131,071 for an ordinary token included. Ports, the ring and
+the register map are unchanged.
+
 
 Register ring
 =============

@@ -1371,6 +1371,147 @@ point of run 016 was a clock tree buffer in lane 0's pin channel, which the VSS 
 now join to the memory straps; the worst point of run 017 is a clock tree buffer in lane 4's pin channel on ``VDD`` (1.45%), and on ``VSS`` a leaf buffer below lane 1's lower bank (0.78%).
 
 
+Padding tokens (release 1.3)
+============================
+
+Release 1.3 adds one function to release 1.2, requested by the training software, and
+makes it as an ECO on release 1.2's routed database (commit ``7955e72``). Release 1.2's
+RTL, scripts, bench and cases stay as they are; the change is kept as patches in
+``eco/``, which ``make`` applies to a copy in ``build/eco/src``.
+
+Function
+--------
+
+* The label 0x1FFFF (all ones) marks a padding token. It names no vocabulary column, so
+  a vocabulary has at most 131,071 columns (0 to 131,070).
+* Every gradient that the block emits for a padding token is BF16 +0.0, and its loss is
+  +0.0, on every shard and in every column group. This includes a shard whose columns
+  reach 131,071 (``SHARD_BASE + C = 131,072``), where release 1.2 gave the padding
+  token a one-hot at that column and a loss of ``LSE - z``.
+* The padding token's max, sum of exponentials and LSE are formed and exchanged as
+  before. The statistics unit still takes its label logit where the label falls in the
+  shard, so the link, the merge and the peers see no change.
+* Every other token's outputs stay bit for bit those of release 1.2, the gradient of
+  column 131,071 for an ordinary token included.
+* Ports, pins, register names, the ring and its register map are unchanged.
+
+Where the change is made
+------------------------
+
+Only the gradient unit changes, and it gains no register. Its ``label`` register takes
+the row's label at the row's accept and keeps it until the token's last beat has been
+pushed into the output FIFO: ``busy`` falls with that push, and the next accept comes a
+cycle later at the earliest. So a compare on ``label`` is valid at every point where the
+token's gradients and loss are formed:
+
+* ``padding = &label``, a 17-input AND.
+* The rounded gradient ``gradient`` (the register ``u_round.out_gradient``) reaches the
+  beat register and the FIFO's write data as ``emitted = padding ? 0 : gradient``. The
+  gradient beats of a padding token are therefore all zero, including the lane that
+  release 1.2 gave the one-hot and the empty lanes of the last group (already +0.0).
+* ``shard_offset``, the label's offset from ``SHARD_BASE``, takes ``padding`` into its
+  top bit (bit 18). No shard reaches that offset (``C`` is at most 4,096 x 8 = 32,768
+  columns), so ``label_in_shard`` is false and the loss register takes +0.0, as for a
+  label outside the shard. The loss beat keeps its token index and its place in the
+  stream.
+
+The one-hot compare, the exp2 requests and the loss add run as before; only what they
+give is masked. Nothing before the gradient unit sees the padding label differently.
+
+In the routed netlist the change is these cells, in LVT, and no cell is removed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cells
+     - count
+     - Function
+   * - OR5x1, OR5x1, OR5x1, OR2x2
+     - 4
+     - OR of the 17 ``label`` flops' QN outputs (the scan flops have QN only)
+   * - OR4x2 and INVx3
+     - 2
+     - ``padding``, beside the ``label`` flops
+   * - OR2x2
+     - 1
+     - ``padding`` into the D pin of ``shard_offset[18]``, whose D net it shares with
+       ``shard_offset[17]`` today; the other flop keeps the old net
+   * - BUFx4
+     - 4
+     - repeaters on ``padding`` from the ``label`` flops to the gradient output flops
+   * - OR2x2
+     - 16
+     - ``QN | padding`` on each ``out_gradient`` flop: the gate takes over the flop's
+       functional loads, while the scan input that the QN net also feeds stays on the
+       flop's own net
+
+That is 27 cells and about 3 um\ :sup:`2` of cell area. The cell count of a synthesis of
+the patched copy against release 1.2's synthesis is given below, with the ECO's goals
+derived from it.
+
+Placement and why no start cell moves
+-------------------------------------
+
+The ``label`` flops lie on the core's west edge (x 3.7 to 12.2 um, y 92.9 to 108.8 um,
+with ``shard_offset[18]`` at 7.3, 92.1), near the sequencer's configuration registers
+that their subtractors read. The ``out_gradient`` flops lie in the east, at x 194.3 to
+201.8 um, y 32.9 to 36.5 um. The padding detect and the offset gate go beside the
+``label`` flops, the 16 masking gates beside the ``out_gradient`` flops, and the four
+repeaters at even steps on the 255 um between the two groups.
+
+In a 20 x 30 um window around the ``label`` flops 43% of the placed area is fill, and in
+a 20 x 14 um window around the ``out_gradient`` flops 48% (release 1.2's final DEF), so
+each new cell finds free sites next to the cells that it joins. The ECO starts from the
+routed database before fill, sets every existing cell LOCKED for the one legalization of
+the new cells, and sets them back afterwards; the legalizer then moves only new cells.
+Fill is placed again afterwards into what is left. No flop is added, so the clock tree
+and the scan chains keep their cells and order.
+
+Timing
+------
+
+Timed at SS on release 1.2's layout with sign-off's SS extraction and ``func.sdc``
+(5% OCV, 30 ps setup uncertainty), with a query script that reads the same libraries as
+sign-off; the added delay is estimated from the gates' delays at SS on that layout and
+about 45 ps a repeater stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Path
+     - release 1.2 slack
+     - with the change (estimate)
+   * - ``label`` to any endpoint (worst: the subtractor into ``shard_offset[16]``)
+     - 171.1 ps
+     - unchanged but for one more load on each ``label`` QN net
+   * - subtractor into ``shard_offset[18]``, one OR2x2 longer
+     - 157.2 ps
+     - about 125 ps
+   * - ``label`` through the detect and the OR2x2 into ``shard_offset[18]`` (new)
+     - none
+     - about 640 ps (arrival about 520 ps against a required time of 1,164 ps)
+   * - ``label`` through the detect, four repeaters and a masking gate into the FIFO
+       and beat registers (new)
+     - none
+     - about 350 ps (arrival about 825 ps against 1,172 ps)
+   * - ``out_gradient`` through a masking gate into the FIFO and beat registers, one
+       OR2x2 longer
+     - 632.9 ps
+     - about 600 ps
+
+Every path stays well above the ECO's goal of +30 ps at SS and the flow's setup margin
+of 30 ps. Hold: each new path has at least four gates behind the clock-to-output, and
+each lengthened path only gets longer, so hold at FF can only gain on them. The route
+ECO checks every path again on a fresh extraction after routing and pads any that falls
+under its margin (Hold repair).
+
+Area and power: 27 cells against release 1.2's 90,781 placed instances. The detect and
+the masking gates switch when a token's label is taken, once a token, and the repeaters
+drive one net of about 255 um; the power goal of at most 44.1 mW on the workload at TT
+(release 1.2: 43.85 mW) leaves 0.25 mW.
+
 Protocol models
 ===============
 
