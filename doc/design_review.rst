@@ -10,7 +10,10 @@ the plan, after the RTL freeze, gave rows 11 to 16, each fixed in the specificat
 the RTL and shown by the test named. The clock gating of release 1.1 changed the
 architecture and had a review of its own against the requirements and the specification
 (rows 17 to 20). It found no case in which a gate loses a load, and four faults in the
-plan's text, each fixed there.
+plan's text, each fixed there. Release 1.3's padding tokens were planned first, and the
+plan (``doc/specification.rst``, Padding tokens) was reviewed against the requirements
+and the change alone, before the patch was written, by a reviewer who had no part in
+it (rows 21 to 32).
 
 .. list-table::
    :header-rows: 1
@@ -233,6 +236,108 @@ plan's text, each fixed there.
      - Both reasons corrected.
      - bench runs ``core_reset`` (4 slices) and ``groups`` (2 slices) open the prefetch
        gate; ``make gate-compare``
+   * - 21
+     - The plan named no verification: no padding cases, no model change, no
+       equivalence run of the ECO's netlist and no sign-off configuration of its own.
+       One flop masked in the wrong polarity would send every padding gradient wrong
+       unseen. Release 1.2's chip7 case holds two tokens with label 0x1FFFF, whose
+       expected results change.
+     - high
+     - Model, bench and cases are patched in ``eco/``. The ECO has its own sign-off
+       configuration with a ``[frozen]`` table and goals, and its final netlist is
+       proved equal to the patched RTL.
+     - ``make eco-equivalence`` (eqcheck, EQUIVALENT), the patched bench
+       (``--only lock,design,bench`` on ``signoff/xent_shard_eco.toml``), run 026
+   * - 22
+     - Synthesis may store a register inverted. An inverted ``shard_offset[18]`` would
+       turn ``D | padding`` into a cleared bit and give chip7 a loss of ``LSE - z``; an
+       inverted ``out_gradient[15]`` would send -0.0.
+     - medium
+     - The ECO takes each flop's QN as the inverse of its RTL bit, because synthesis
+       keeps polarity (``-same_polarity``); the equivalence check settles it for every
+       flop.
+     - ``make eco-equivalence``; chip7 and the padding cases on the synthesized and
+       routed netlists (sign-off's gate simulation)
+   * - 23
+     - The plan did not list what reads ``shard_offset[18]`` or the ``out_gradient`` QN
+       nets. A load outside the emit logic, moved behind the mask, would change
+       another output.
+     - medium
+     - The ECO script lists every moved load (three or four beat and FIFO write gates
+       of the gradient unit for each flop), keeps scan inputs on the flop's own net,
+       and stops if a moved buffer also feeds a scan input.
+     - the ECO log ``5_2_eco.log``; ``make eco-equivalence`` compares every register's
+       next state, the statistics and merge units' included
+   * - 24
+     - Two kinds of path get shorter, which the plan's hold argument missed. Each
+       ``out_gradient`` QN net keeps only its scan link and one gate, so the 16 scan
+       links into the next SI run faster, and ``shard_offset[17]``'s D net loses a load.
+     - medium
+     - Hold on these paths is measured before and after: the scan links fall from 21.5
+       to 27.1 ps to 11.2 to 14.6 ps at FF, above the 6 ps register margin;
+       ``shard_offset[17]`` gains 1 ps. The route ECO pads any path under its margin.
+     - the path query of run 026 on sign-off's FF extraction; sign-off's slack check in
+       both modes; ``make step-eco-scan-shift``
+   * - 25
+     - The repeaters were placed on a straight line with no check of what lies there,
+       and the plan gave no slew or load figure for a new driver.
+     - medium
+     - The legalizer's displacement of each new cell is reported (at most 1.4 um), and
+       the repeaters' slews are measured (39 to 51 ps at SS).
+     - the ECO log; sign-off's electrical check (slew, capacitance, fanout) in run 026
+   * - 26
+     - Setting every cell back from LOCKED to one status would free FIXED macros and
+       taps, and the later hold repair could move start cells.
+     - medium
+     - Each cell gets its own status back, FIXED cells are not touched, and the route
+       ECO legalizes its buffers with the start cells locked in the same way.
+     - sign-off's frozen check (``placement``, ``clock_tree``: 0 changes; 0 cells moved
+       or resized); ``make step-eco-layout-checks`` (bit-slice share per lane)
+   * - 27
+     - The routed database is rebuilt by ``make``, not kept, so a script that relied on
+       coordinates or generated names of the old DEF could edit the wrong net.
+     - medium
+     - The ECO finds flops by register name, nets by pin, and sites from the flops it
+       finds; it stops unless it finds exactly 17, 16 and 1 flops. Release 1.2's
+       rebuild is byte for byte the same DEF (run 025).
+     - the release run of ``make signoff`` on a fresh clone
+   * - 28
+     - The timing table named no startpoint for the subtractor row, and the estimate of
+       the repeated path left out the FIFO's write logic after the mask (about 200 ps);
+       the path's slack is near 200 ps, not 350.
+     - low
+     - Each row now names its start and end, and the table gives the figures measured
+       after the ECO beside the estimates.
+     - the path query of run 026 (202.2 ps for ``label[2]`` to ``fifo[1][1]``)
+   * - 29
+     - The masking gates sit on the gradient data and switch with every rounded
+       gradient, not once a token as the plan said; the idle power target was not
+       treated.
+     - low
+     - The power note is corrected. Sign-off measures power on the ECO's netlist with
+       the patched bench's activity, and the idle power check runs on the ECO's layout.
+     - sign-off's power check in run 026 (43.854 mW); ``make step-eco-idle-power``
+   * - 30
+     - The argument that a set bit 18 keeps the label out of every shard rested on a
+       column count of 4,096 x 8, a workload figure rather than the hardware's.
+     - low
+     - The argument now uses the compare's widths: the offset is at least 2^18 and the
+       count that the registers can give is below 2^15.
+     - ``make eco-equivalence``
+   * - 31
+     - "At most 131,071 columns" read as if no shard could hold column 131,071, while
+       chip7 holds it and keeps its gradient for ordinary tokens.
+     - low
+     - The specification says that a shard may hold the column and that no label
+       names it.
+     - bench run ``chip7`` of the patched bench
+   * - 32
+     - The plan promised the synthesized cell delta and the goals derived from it but
+       did not give them.
+     - low
+     - The specification gives the delta by unit and the goals (cells_added at most
+       58, cells_removed 0, nets_rerouted at most 262).
+     - sign-off's goals check on ``signoff/xent_shard_eco.toml``
 
 Minor points fixed in the plan: the core height is a whole number of 0.27 um rows, and
 the 2% static drop is taken at the typical corner's 0.7 V (14 mV), where it is analysed.

@@ -1383,7 +1383,8 @@ Function
 --------
 
 * The label 0x1FFFF (all ones) marks a padding token. It names no vocabulary column, so
-  a vocabulary has at most 131,071 columns (0 to 131,070).
+  a vocabulary has at most 131,071 columns (0 to 131,070). A shard may still hold
+  column 131,071, and computes its gradients, but no label names it.
 * Every gradient that the block emits for a padding token is BF16 +0.0, and its loss is
   +0.0, on every shard and in every column group. This includes a shard whose columns
   reach 131,071 (``SHARD_BASE + C = 131,072``), where release 1.2 gave the padding
@@ -1410,10 +1411,11 @@ token's gradients and loss are formed:
   gradient beats of a padding token are therefore all zero, including the lane that
   release 1.2 gave the one-hot and the empty lanes of the last group (already +0.0).
 * ``shard_offset``, the label's offset from ``SHARD_BASE``, takes ``padding`` into its
-  top bit (bit 18). No shard reaches that offset (``C`` is at most 4,096 x 8 = 32,768
-  columns), so ``label_in_shard`` is false and the loss register takes +0.0, as for a
-  label outside the shard. The loss beat keeps its token index and its place in the
-  stream.
+  top bit (bit 18), so it is at least 2^18 as an unsigned 19-bit value. The column count
+  that it is compared with, ``(GROUPS - 1) * LANES + LAST_LANES``, is below 2^15 for
+  every value that the 12-bit GROUPS and 4-bit LAST_LANES registers can hold, so
+  ``label_in_shard`` is false and the loss register takes +0.0, as for a label outside
+  the shard. The loss beat keeps its token index and its place in the stream.
 
 The one-hot compare, the exp2 requests and the loss add run as before; only what they
 give is masked. Nothing before the gradient unit sees the padding label differently.
@@ -1446,9 +1448,61 @@ In the routed netlist the change is these cells, in LVT, and no cell is removed:
        functional loads, while the scan input that the QN net also feeds stays on the
        flop's own net
 
-That is 27 cells and about 3 um\ :sup:`2` of cell area. The cell count of a synthesis of
-the patched copy against release 1.2's synthesis is given below, with the ECO's goals
-derived from it.
+That is 27 cells and about 3 um\ :sup:`2` of cell area. Each masking gate takes the
+functional loads of its flop, three or four gates of the beat and FIFO write logic
+inside the gradient unit; the routed netlist has no other load on these nets
+(``build/flow/orfs/logs/asap7/xent_shard/eco/5_2_eco.log`` lists them). Synthesis may
+store a register inverted, which would turn an OR on QN into the wrong mask, so the
+equivalence check of the ECO's final netlist against the patched RTL settles each
+flop's polarity.
+
+Cell delta and goals
+--------------------
+
+We synthesized the patched copy with release 1.2's script and settings (``make
+eco-synth``) before the first ECO run, and counted cells by unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - release 1.2
+     - patched copy
+     - delta
+   * - gradient unit
+     - 5,226
+     - 5,284
+     - +58
+   * - statistics unit
+     - 14,540
+     - 14,615
+     - +75
+   * - lanes 0 to 4
+     - 31,012
+     - 31,115
+     - +103
+   * - every other unit
+     - 32,230
+     - 32,246
+     - +16
+   * - total
+     - 83,008
+     - 83,260
+     - +252
+
+Only the gradient unit's RTL changes. The other units' counts move because the
+synthesizer's timing-driven choices differ on the changed netlist, and the ECO leaves
+them as they are routed. The ECO's goals in its sign-off configuration
+(``signoff/xent_shard_eco.toml``) follow from the gradient unit's delta:
+
+* ``cells_added`` at most 58, the synthesized delta of the changed unit. The plan needs
+  27, which leaves 31 for the route ECO's hold buffers.
+* ``cells_removed`` at most 0, since the change replaces no cell.
+* ``nets_rerouted`` at most 262. The plan's 27 cells touch 61 nets (their own 27 and
+  the 34 that they join), 2.26 nets a cell. At 58 cells that is 131 nets, and we allow
+  as many again for neighbours that the router may have to move.
+* ``power_mw`` at most 44.1 and ``setup_slack_ns`` at least 0.030, the release targets.
 
 Placement and why no start cell moves
 -------------------------------------
@@ -1462,55 +1516,73 @@ repeaters at even steps on the 255 um between the two groups.
 
 In a 20 x 30 um window around the ``label`` flops 43% of the placed area is fill, and in
 a 20 x 14 um window around the ``out_gradient`` flops 48% (release 1.2's final DEF), so
-each new cell finds free sites next to the cells that it joins. The ECO starts from the
-routed database before fill, sets every existing cell LOCKED for the one legalization of
-the new cells, and sets them back afterwards; the legalizer then moves only new cells.
-Fill is placed again afterwards into what is left. No flop is added, so the clock tree
-and the scan chains keep their cells and order.
+each new cell finds free sites next to the cells that it joins. The repeaters' sites on
+the straight line between the two groups fall between the lanes and the statistics
+banks. The legalizer put no new cell more than 1.4 um (Manhattan) from the site that
+the script asked for. The ECO starts from the
+routed database before fill. Every existing cell that is not FIXED is set LOCKED for the
+legalization of the new cells and gets its own status back afterwards, and the route
+ECO's hold buffers are legalized the same way, so only new cells move. Fill is placed
+again afterwards into what is left. No flop is added, so the clock tree and the scan
+chains keep their cells and order. Sign-off's frozen check compares every start cell's
+place and master with release 1.2's final DEF.
 
 Timing
 ------
 
-Timed at SS on release 1.2's layout with sign-off's SS extraction and ``func.sdc``
-(5% OCV, 30 ps setup uncertainty), with a query script that reads the same libraries as
-sign-off; the added delay is estimated from the gates' delays at SS on that layout and
-about 45 ps a repeater stage.
+The plan's estimates came from release 1.2's layout with sign-off's SS extraction and
+``func.sdc`` (5% OCV, 30 ps setup uncertainty). The figures after the ECO come from the
+same query on the ECO's layout with its own sign-off extraction (run 026):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 15 15 15
 
-   * - Path
-     - release 1.2 slack
-     - with the change (estimate)
-   * - ``label`` to any endpoint (worst: the subtractor into ``shard_offset[16]``)
+   * - Path at SS, setup
+     - release 1.2
+     - estimate
+     - after the ECO
+   * - ``label[1]`` through the subtractor into ``shard_offset[16]``
      - 171.1 ps
-     - unchanged but for one more load on each ``label`` QN net
-   * - subtractor into ``shard_offset[18]``, one OR2x2 longer
+     - unchanged
+     - 134.4 ps (the worst from ``label`` is now ``label[0]`` into ``shard_offset[18]``)
+   * - ``cfg_shard_base[0]`` through the subtractor and the offset gate into
+       ``shard_offset[18]``
      - 157.2 ps
-     - about 125 ps
-   * - ``label`` through the detect and the OR2x2 into ``shard_offset[18]`` (new)
+     - 125 ps
+     - 131.3 ps
+   * - ``label`` through the detect and the offset gate into ``shard_offset[18]``
      - none
-     - about 640 ps (arrival about 520 ps against a required time of 1,164 ps)
-   * - ``label`` through the detect, four repeaters and a masking gate into the FIFO
-       and beat registers (new)
+     - 640 ps
+     - 612.6 ps
+   * - ``label`` through the detect, the four repeaters and a masking gate into the
+       FIFO (worst ``label[2]`` to ``fifo[1][1]``)
      - none
-     - about 350 ps (arrival about 825 ps against 1,172 ps)
-   * - ``out_gradient`` through a masking gate into the FIFO and beat registers, one
-       OR2x2 longer
+     - 350 ps
+     - 202.2 ps
+   * - ``out_gradient[15]`` through its masking gate into ``fifo[5][15]``
      - 632.9 ps
-     - about 600 ps
+     - 600 ps
+     - 624.3 ps
 
-Every path stays well above the ECO's goal of +30 ps at SS and the flow's setup margin
-of 30 ps. Hold: each new path has at least four gates behind the clock-to-output, and
-each lengthened path only gets longer, so hold at FF can only gain on them. The route
-ECO checks every path again on a fresh extraction after routing and pads any that falls
-under its margin (Hold repair).
+The plan's estimate for the repeated path left out the 200 ps of the FIFO's write logic
+after the mask; with it, the path arrives about 970 ps after the edge, and its slack is
+still far above the goal of +30 ps. The repeaters' output slews are 39 to 51 ps at SS.
+
+Hold at FF gets shorter on two kinds of path, because the change unloads nets. Each
+``out_gradient`` flop's QN net keeps only its scan link and one masking gate, so the
+16 scan links into the next flop's SI lost 10 to 13 ps of hold slack (21.5 to 27.1 ps
+in release 1.2, 11.2 to 14.6 ps after the ECO). ``shard_offset[17]`` keeps the old D
+net alone and gains 1 ps. Every path through a new cell has at least 38 ps at FF. The
+route ECO checks every path again on a fresh extraction and pads any under its margin
+(Hold repair); its first round found none.
 
 Area and power: 27 cells against release 1.2's 90,781 placed instances. The detect and
-the masking gates switch when a token's label is taken, once a token, and the repeaters
-drive one net of about 255 um; the power goal of at most 44.1 mW on the workload at TT
-(release 1.2: 43.85 mW) leaves 0.25 mW.
+the repeaters switch when a token's label is taken, once a token. The masking gates sit
+on the gradient data and switch with every rounded gradient, a few microwatts each at the
+workload's rate. The power goal of at most 44.1 mW on the workload at TT (release 1.2:
+43.85 mW) leaves 0.25 mW; sign-off measures it on the ECO's netlist with the patched
+bench's activity, and the idle power check runs on the ECO's layout too.
 
 Protocol models
 ===============
