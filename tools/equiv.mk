@@ -7,7 +7,9 @@ EQUIVALENCE_SECONDS ?= 2400
 EQUIVALENCE_STAGE ?= 5_route
 EQUIVALENCE_LIBRARIES = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIVALENCE_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x256
-EQUIVALENCE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIVALENCE_DESIGN ?= design.json
+EQUIVALENCE_STAGES ?= $(FLOW_DIR)/synth/stages
+EQUIVALENCE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIVALENCE_DESIGN)"))["files"]))')
 
 # $(1) name of the check, $(2) netlist
 define equivalence_check
@@ -18,7 +20,7 @@ define equivalence_check
 	  gzip -dc -f $$file > $(EQUIVALENCE_ROOT)/$(1)/in/$$(basename $$file .gz); \
 	done
 	cp $(EQUIVALENCE_MACROS:%=$(EQUIVALENCE_LIBRARIES)/%.lib) $(EQUIVALENCE_ROOT)/$(1)/in/
-	cp -r $(FLOW_DIR)/synth/stages $(EQUIVALENCE_ROOT)/$(1)/in/stages
+	cp -r $(EQUIVALENCE_STAGES) $(EQUIVALENCE_ROOT)/$(1)/in/stages
 	$(SYNTHESIS) ref --top xent_shard $$(printf -- '--lib %s ' $(EQUIVALENCE_ROOT)/$(1)/in/*.lib) \
 	  --remove-port scan_out -o $(EQUIVALENCE_ROOT)/$(1)/in/ref.v \
 	  --findings $(EQUIVALENCE_ROOT)/$(1)/in/findings.txt $(EQUIVALENCE_RTL) > $(EQUIVALENCE_ROOT)/$(1)/ref.log 2>&1
@@ -47,3 +49,11 @@ $(LAYOUT_NETLIST_DIR)/%.v: $(RESULTS_DIR_ABS)/%.odb
 
 equivalence-layout: $(LAYOUT_NETLIST_DIR)/$(EQUIVALENCE_STAGE).v
 	$(call equivalence_check,$(EQUIVALENCE_STAGE),$<)
+
+# The release 1.3 ECO's final netlist against the patched copy's RTL, with the
+# copy's synthesis stages as hints (mk/eco.mk sets the design and stages)
+equivalence-eco:
+	test -f $(ECO_DIR)/flow/final.v
+	$(call equivalence_check,eco_final,$(ECO_DIR)/flow/final.v)
+
+.PHONY: equivalence-eco

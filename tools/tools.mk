@@ -9,3 +9,4 @@ EQUIVALENCE ?= eqcheck
 -include tools/unit.mk
 -include tools/equiv.mk
 -include tools/handoff.mk
+-include tools/eco.mk
