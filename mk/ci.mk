@@ -11,8 +11,9 @@ CI_LAYOUT_STAGE ?= route
 CI_LAYOUT_DATABASE ?= 5_route
 CI_PLACED_DEF = $(FLOW_DIR)/3_place.def
 
-CI_STEPS = model arith bench gate-compare layout early floorplan equivalence
-SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop equivalence-final idle-power gate-compare handoff
+CI_STEPS = model arith bench gate-compare layout early floorplan equivalence eco-bench eco-layout eco-equivalence
+SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop equivalence-final idle-power gate-compare \
+	eco-bench eco-layout eco-signoff eco-layout-checks eco-scan-shift eco-xprop eco-equivalence eco-idle-power handoff
 
 # Every step runs even after an earlier one failed, so one run shows every miss.
 # $(1) steps, $(2) summary file
@@ -155,13 +156,14 @@ step-scan-shift:
 # UNKNOWN OUTPUTS AFTER RESET
 # The RTL and the synthesized netlist, from unknown registers and memories
 XPROP_DIR = $(CI_DIR)/xprop
+XPROP_NETLIST ?= $(FLOW_DIR)/synth.v
 
-xprop-check: $(FLOW_DIR)/synth.v $(CI_DIR)/cells/cells.v
+xprop-check: $(XPROP_NETLIST) $(CI_DIR)/cells/cells.v
 	mkdir -p $(XPROP_DIR)
 	@status=0; \
 	$(call check_sim,xprop_check,,$(wildcard tb/models/*.v) $(RTL_SOURCES) scripts/xprop_check.sv) \
 	  > $(XPROP_DIR)/rtl.log 2>&1 || status=1; \
-	$(call netlist_sim,xprop_check,,$(CI_DIR)/cells/cells.v $(MACRO_MODELS) $(FLOW_DIR)/synth.v \
+	$(call netlist_sim,xprop_check,,$(CI_DIR)/cells/cells.v $(MACRO_MODELS) $(XPROP_NETLIST) \
 	  scripts/xprop_check.sv) > $(XPROP_DIR)/synth.log 2>&1 || status=1; \
 	for run in rtl synth; do \
 	  echo "$$run: $$(tail -n 1 $(XPROP_DIR)/$$run.log)"; \
