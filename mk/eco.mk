@@ -103,3 +103,24 @@ step-eco-idle-power: eco-copy
 
 .PHONY: step-eco-bench step-eco-layout step-eco-equivalence step-eco-signoff step-eco-layout-checks \
 	step-eco-scan-shift step-eco-xprop step-eco-idle-power
+
+# OVERFLOW EDGES
+# Where release 1.2's global route overflow lies, and which of the nets that the
+# ECO changed cross it. The ECO's incremental routes add no congestion marker, so
+# release 1.2's report is the final one.
+eco-overflow: $(ECO_DIR)/flow/final.def
+	python3 scripts/overflow_edges.py $(FLOW_DIR)/orfs/reports/asap7/xent_shard/base/congestion.rpt \
+	  --base $(FLOW_DIR)/final.def --changed $(ECO_DIR)/flow/final.def | tee $(ECO_DIR)/overflow.txt
+
+.PHONY: eco-overflow
+
+# PICTURE
+# The ECO's cells and changed wires over release 1.2's layout and overflow edges
+ECO_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x256.lef)
+
+eco-image: $(ECO_DIR)/flow/final.def
+	python3 scripts/eco_image.py $(FLOW_DIR)/final.def $(ECO_DIR)/flow/final.def \
+	  $(FLOW_DIR)/orfs/reports/asap7/xent_shard/base/congestion.rpt doc/eco.png --lef $(ECO_IMAGE_LEFS)
+
+.PHONY: eco-image
