@@ -403,6 +403,15 @@ Before each pass the host sets LAST_LANES to the number of lanes of the shard's 
 column group that hold a column (1 to 5). A shard of ``C`` columns takes
 ``G = ceil(C / 5)`` groups and ``LAST_LANES = C - 5 * (G - 1)``.
 
+Since release 1.3 the label 0x1FFFF marks a padding token. The block emits +0.0 for
+each of its gradients and for its loss on every shard, and still forms and exchanges its
+max, sum and LSE, so the peers and the collective engine see no change. The training
+software may therefore pad a block to its token count with that label. A vocabulary
+then has at most 131,071 columns (0 to 131,070), one fewer than release 1.2 allowed;
+the ports, the ring and the register map are unchanged. The shard at the top of the
+vocabulary may still hold column 131,071 (its gradients are emitted as before), but no
+label names it.
+
 STATUS bits ``7..6`` show what the exchanging statistics bank holds. EXCHANGE is refused
 unless it holds the own partials of a finished forward pass, and GRADIENT unless it
 holds the LSEs of a finished exchange. After an aborted exchange, or a block that the

@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
-# Every view is written from the final layout of the flow into build/handoff.
+# Every view is written into build/handoff from the released layout, which since
+# release 1.3 is the ECO's final layout on release 1.2's routing.
 HANDOFF_DIR = build/handoff
-HANDOFF_DEF ?= $(FLOW_DIR)/final.def
-HANDOFF_GDS ?= $(FLOW_DIR)/final.gds
+HANDOFF_DEF ?= build/eco/flow/final.def
+HANDOFF_GDS ?= build/eco/flow/final.gds
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift
 HANDOFF_PLATFORM = $(FLOW_HOME)/platforms/asap7
