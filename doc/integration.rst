@@ -15,8 +15,10 @@ Views
 ``make handoff`` writes every view into ``build/handoff/`` from the final routed
 layout, and checks each one (``build/handoff/checks.txt``). It builds the layout first
 when the build folder holds none, and ``make signoff`` runs it on the same build as the
-sign-off. The figures in these notes come from the layout of run 024 (release 1.2) and
-its whole sign-off run ``full13``.
+sign-off. Since release 1.3 the views come from the ECO's layout (run 026), which is
+release 1.2's with 27 cells added and none moved. The figures in these notes come from
+that layout and its whole sign-off run ``full15``; release 1.2's (run 024, ``full13``)
+differ only where a note says so.
 
 .. list-table::
    :header-rows: 1
@@ -95,9 +97,10 @@ Clocks
      - M5
 
 Insertion delay and skew over every clock pin, memories included, from extracted
-parasitics (``make layout-checks`` on the layout of run 024, release 1.2; the route ECO
-of run 024 left the tree of run 023 as it was, and every figure below came out equal). The
-neighbours launch their ports from the same root, so they must allow for these:
+parasitics (``make step-eco-layout-checks`` on the ECO's layout of run 026; release
+1.2's layout of run 024 gave 0.1 to 0.3 ps less on ``clk``, because the ECO's router
+rerouted the ``clk`` net from the port to the root). The neighbours launch their ports
+from the same root, so they must allow for these:
 
 .. list-table::
    :header-rows: 1
@@ -109,18 +112,18 @@ neighbours launch their ports from the same root, so they must allow for these:
      - ``ring_clk`` insertion
      - ``ring_clk`` skew
    * - SS
-     - 315.9 ps
-     - 34.2 ps
+     - 316.1 ps
+     - 34.5 ps
      - 91.7 ps
      - 0.9 ps
    * - TT
-     - 233.8 ps
-     - 32.9 ps
+     - 234.0 ps
+     - 33.1 ps
      - 67.3 ps
      - 1.0 ps
    * - FF
-     - 187.2 ps
-     - 31.5 ps
+     - 187.3 ps
+     - 31.7 ps
      - 53.5 ps
      - 1.2 ps
 
@@ -130,7 +133,7 @@ parasitics. Its layout had 335.8 ps at SS, 245.1 ps at TT and 195.3 ps at FF (ru
 The mean ``clk`` arrival at the port registers, counted from the clock pin with the
 sign-off's input transition, is 277 ps at SS, 202 ps at TT and
 159 ps at FF, and no port register is more than 20 ps from it
-(sign-off run ``full13``). The port registers lie on five branches: the free tree, the
+(sign-off run ``full15``, as in ``full13``). The port registers lie on five branches: the free tree, the
 pass gate (``hid_ready``), the gradient gate (the gradient port's outputs), the merge
 gate (the link's outputs and LSE report) and the weight loader's gate. The memory clock pins hang on the register tree, so the
 block has no separate macro tree to balance against.
@@ -154,8 +157,9 @@ against the gate's own clock pin, which is earlier than the registers behind it;
 chip's timing must keep gating checks enabled. The gates open for the work each unit
 does and close when the block is idle: with the clocks running and no traffic after
 reset every gate is closed, and the block's logic draws 1.105 mW at TT (``make
-idle-power`` in release 1.2's release run, run 025), against 18.3 mW in release 1.0. On the workload the block draws
-43.9 mW at TT, the memories counted at their specified 16.0 mW.
+idle-power`` in release 1.2's release run, run 025, and ``make step-eco-idle-power`` on
+the ECO's layout), against 18.3 mW in release 1.0. On the workload the block draws 43.9
+mW at TT, the memories counted at their specified 16.0 mW.
 
 
 Port budgets
@@ -249,7 +253,7 @@ centred on the die: 10 columns, ``VDD`` first, from x = 10.9 um, and rows at y =
 (the feed points are listed under ``[power]`` in ``signoff/xent_shard.toml``). The
 memories count their specified power (1.0, 1.6 and 2.8 mW). At the workload's 43.9
 mW the static drop is 1.19% on ``VDD`` and 0.55% on ``VSS``, of the block's share
-of 2% (14 mV at the typical 0.7 V, sign-off run ``full13``). A chip whose bumps stand
+of 2% (14 mV at the typical 0.7 V, sign-off runs ``full13`` and ``full15``). A chip whose bumps stand
 elsewhere over the block must analyse the drop again.
 
 
@@ -277,7 +281,7 @@ taken after routing on sign-off's own extraction at FF:
      - flat timing inside a chip reads hold a few ps worse than the block alone
 
 A path keeps its margin only where it has at least 100 ps of setup slack to give. The
-worst hold in sign-off run ``full13`` is +7.6 ps at FF, on a scan link inside the
+worst hold in sign-off runs ``full13`` and ``full15`` is +7.6 ps at FF, on a scan link inside the
 hidden-state ingress (``bcast_data[22]`` to ``bcast_data[20]``). Release 1.2's first
 layout (run 023) timed its route ECO on the place-and-route tool's own extraction,
 which read hold at FF up to 8.2 ps better than sign-off's; since run 024 the ECO
@@ -317,7 +321,7 @@ folder. The placement hook releases the registers for legalization, and the tree
 sets them FIRM again from the sites file, so that hold and timing repair move other
 cells around them. ``scripts/bitslice_share`` measures the figure: the share of each
 lane's registers within 2 um of their site in the final DEF, at least 95% a lane. The
-layout of run 024 keeps 100% in every lane.
+layouts of run 024 and of the ECO (run 026) keep 100% in every lane.
 
 
 Resets
