@@ -64,7 +64,9 @@ on the flop's net. Four BUFx4 carry ``padding`` across the die. From the stage's
 The legalizer put no new cell more than 1.4 um from the site that the script asked for.
 Detailed routing left 4 violations after its first pass and none after the second. The
 route ECO extracted the layout as sign-off does and found no path under its hold margins
-in its first round, so it added no buffer. Sign-off's frozen check (``full15``):
+in its first round, so it added no buffer. The route ECO repairs hold only, and pads a
+path only where 100 ps of setup slack remain; it has no setup repair of its own, and
+none was needed with +49.1 ps at SS after the change. Sign-off's frozen check (``full15``):
 
     pass placement: 0 changes
     pass clock_tree: 0 changes
