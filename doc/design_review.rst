@@ -246,7 +246,7 @@ it (rows 21 to 32).
      - Model, bench and cases are patched in ``eco/``. The ECO has its own sign-off
        configuration with a ``[frozen]`` table and goals, and its final netlist is
        proved equal to the patched RTL.
-     - ``make eco-equivalence`` (eqcheck, EQUIVALENT), the patched bench
+     - ``make eco-equivalence`` (the equivalence checker: equivalent), the patched bench
        (``--only lock,design,bench`` on ``signoff/xent_shard_eco.toml``), run 026
    * - 22
      - Synthesis may store a register inverted. An inverted ``shard_offset[18]`` would

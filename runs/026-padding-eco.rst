@@ -177,7 +177,7 @@ Function
 --------
 
 * ``make eco-equivalence``: the ECO's final netlist is equivalent to the patched RTL
-  (eqcheck, 33 s on 4 threads). Sign-off's ``equiv`` compares it with the patched copy's
+  (33 s on 4 threads). Sign-off's ``equiv`` compares it with the patched copy's
   synthesis, and ``rtl`` with the patched RTL; both pass in ``full15``.
 * The patched bench passes its 12 runs on the RTL, the synthesized and the routed
   netlists (``bench``, ``gatesim``), with 4.00 MACs a cycle and a merge latency of 37

@@ -24,5 +24,5 @@ run,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_um2,note
 023-balanced-tree,signoff,5,49.1,0,+7.4 ps at FF (sign-off); 0 violations,51,0,26542,58de5cc: forecast from extraction rules; tree balanced on global routes (251 delay buffers); chains by clock leaf; skew 34.2/32.9/31.5 ps SS/TT/FF; 2568 + 830 hold buffers; 43.85 mW; full12 --record passes
 024-sign-off-extraction,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,8f19fff and 9cc6b1c: route ECO and hand-off SPEF extracted as sign-off extracts (equal SPEF); 27 ECO pads (13 before); memory input hold at FF 7.4 -> 12.05 ps; hand-off readback equals sign-off; full13 --record passes
 025-release-1.2,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,fresh clone of 7955e72: make signoff 10 of 10 steps; record equal to full13 and final DEF identical to run 024; make handoff 13 checks; signoff --release passes (29)
-026-padding-eco,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,7df7955 and 043dbff: padding tokens as an ECO on release 1.2's routing; 27 cells added 0 moved 0 removed; 66 nets rerouted; eqcheck equal to the patched RTL; 43.854 mW; full14 and full15 --record pass
+026-padding-eco,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,7df7955 and 043dbff: padding tokens as an ECO on release 1.2's routing; 27 cells added 0 moved 0 removed; 66 nets rerouted; equivalence checker: equal to the patched RTL; 43.854 mW; full14 and full15 --record pass
 027-release-1.3,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,fresh clone of e9a6a18: make signoff 18 of 18 steps (release 1.2 and the ECO); both records equal to full14 and full15 and both final DEFs identical to run 026; make handoff 13 checks on the ECO; signoff --release passes for both (29 and 30)
