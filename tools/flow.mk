@@ -20,7 +20,7 @@ SYNTHESIS_COMMAND = FLOW_HOME=$(FLOW_HOME) \
 # PLACE AND ROUTE
 # The stock flow runs its stages on laypnr, with the project's hooks from flow/.
 LAYOUT_MAKE = SCAN_EN_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	FLOW_ROOT=$(CURDIR) \
 	LAYER_PARASITICS_FILE=$(abspath tools/parasitics.tcl) \
 	WORK_HOME=$(abspath $(FLOW_DIR)/orfs) \
