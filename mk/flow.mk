@@ -2,16 +2,18 @@
 # Each stage runs again only when the content of its inputs changes. A stage's
 # key file holds a hash of those inputs and of the stage before it; the key is
 # rewritten only when the hash differs, so make's dates follow content.
-LANES ?= $(strip $(shell sed -n "s/.*parameter int LANES *= *\([0-9]*\).*/\1/p" rtl/xent_shard.sv | head -1))
-RTL_FILES = $(sort $(wildcard rtl/*.sv))
+RTL_DIR ?= rtl
+LANES ?= $(strip $(shell sed -n "s/.*parameter int LANES *= *\([0-9]*\).*/\1/p" $(RTL_DIR)/xent_shard.sv | head -1))
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 FLOW_DIR ?= build/flow
+FLOW_CONFIG ?= flow/config.mk
 STAGE_RESULTS = $(FLOW_DIR)/orfs/results/asap7/xent_shard/base
 
 # A stage reads only its own section of the flow settings (and the common part
 # above the first stage), without comments, so that a setting of a later stage
 # leaves the earlier ones standing.
-config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z ]*$$/p' flow/config.mk | grep -v '^\#'
-config_common = sed '/^\# FLOORPLAN$$/q' flow/config.mk | grep -v '^\#'
+config_section = sed -n '/^\# $(1)$$/,/^\# [A-Z ]*$$/p' $(FLOW_CONFIG) | grep -v '^\#'
+config_common = sed '/^\# FLOORPLAN$$/q' $(FLOW_CONFIG) | grep -v '^\#'
 
 define stage_key
 	@mkdir -p $(@D)
@@ -19,7 +21,9 @@ define stage_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-FLOORPLAN_INPUTS = tools/parasitics.tcl flow/floorplan.tcl flow/cut_resistance.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_memory_straps.tcl flow/scan.tcl constraints/func.sdc
+# A configuration's own scripts, beside the shared ones
+FLOW_OWN_INPUTS ?=
+FLOORPLAN_INPUTS = $(FLOW_OWN_INPUTS) tools/parasitics.tcl flow/floorplan.tcl flow/cut_resistance.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_memory_straps.tcl flow/scan.tcl constraints/func.sdc
 PLACE_INPUTS = flow/bitslice.tcl flow/place.tcl
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/hold_margin.tcl
 ROUTE_INPUTS = flow/route_eco.tcl flow/hold_margin.tcl flow/extract_rc.tcl flow/cut_resistance.tcl

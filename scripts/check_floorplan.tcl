@@ -18,7 +18,8 @@ proc plain {name} { string map {\\ {}} $name }
 
 # FLOW SETTINGS
 set settings {}
-set config [open flow/config.mk]
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+set config [open $config_file]
 foreach line [split [read $config] \n] {
   if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> key value]} { dict set settings $key [string trim $value] }
 }

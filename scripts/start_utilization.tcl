@@ -1,4 +1,4 @@
-# Holds the frozen core outline (CORE_AREA in flow/config.mk) to the starting
+# Holds the frozen core outline (CORE_AREA in flow/config.mk, or in the file that FLOW_CONFIG names) to the starting
 # utilization target: the synthesized netlist's standard cells and macros, before
 # scan flops replace the plain ones, over the core, 63% with 1.5% either way.
 # Run: NETLIST=build/flow/synth.v openroad -exit scripts/start_utilization.tcl
@@ -11,13 +11,14 @@ read_verilog $::env(NETLIST)
 link_design xent_shard
 
 set core {}
-set config [open flow/config.mk]
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+set config [open $config_file]
 foreach line [split [read $config] \n] {
   if {[regexp {^export\s+CORE_AREA\s*=\s*(.*)$} $line -> value]} { set core [string trim $value] }
 }
 close $config
 if {[llength $core] != 4} {
-  puts "start        FAIL  no CORE_AREA of four figures in flow/config.mk"
+  puts "start        FAIL  no CORE_AREA of four figures in $config_file"
   exit 1
 }
 lassign $core x0 y0 x1 y1
