@@ -1584,6 +1584,288 @@ workload's rate. The power goal of at most 44.1 mW on the workload at TT (releas
 43.85 mW) leaves 0.25 mW; sign-off measures it on the ECO's netlist with the patched
 bench's activity, and the idle power check runs on the ECO's layout too.
 
+Derivative: eight lanes
+=======================
+
+The derivative is the block at ``LANES = 8``, the planned size, with 19 macros (16
+256x64, 2 256x128 and one 256x256). Its function is release 1.3's, padding tokens
+included. Its configuration is ``signoff/xent_shard_lanes8.toml``, and the top module,
+clocks, modes, ports and limits are those of the 5-lane block. Every figure in this
+section is for ``LANES = 8``.
+
+Source
+------
+
+The derivative's source is a copy in ``build/lanes8/src``: the committed RTL, model,
+testbench and generator with release 1.3's patches (``eco/``) and ``lanes8/rtl.patch``
+applied (``make lanes8-copy``). The patch changes only the default of ``LANES`` in
+``rtl/xent_shard.sv``. We use a patched copy, as the ECO does, because the testbench may
+not override parameters, and a define would need a hook in the committed RTL, which the
+5-lane layouts are built from. No other RTL change is made.
+
+The 8-lane cases are in ``tests/cases_lanes8``, written by ``scripts/lanes8_cases.py``
+from the release 1.3 generator with eight lanes. The 5-lane cases stay as they are.
+
+Sizes
+-----
+
+Both netlists come from the same synthesis script at the slow corner (run 028).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Unit
+     - ``LANES = 5`` (release 1.3)
+     - ``LANES = 8``
+     - Change
+   * - lanes
+     - 31,115 (6,156 to 6,252 each)
+     - 49,840 (6,230 each)
+     - +18,725
+   * - merge unit
+     - 25,881
+     - 25,894
+     - +13
+   * - statistics unit
+     - 14,615
+     - 15,590
+     - +975
+   * - gradient unit
+     - 5,284
+     - 5,858
+     - +574
+   * - logit buffer
+     - 2,048
+     - 2,226
+     - +178
+   * - hidden ingress
+     - 1,126
+     - 1,125
+     - -1
+   * - weight loader, sequencer, register file, ring node, synchronizers
+     - 1,623
+     - 1,619
+     - -4
+   * - top level
+     - 1,568
+     - 1,506
+     - -62
+   * - total
+     - 83,260
+     - 103,658
+     - +20,398
+
+The derivative has 20,747 registers and 8.5% SLVT cells. Its 103,658 cells are under
+the 110,000 that sign-off handles in one level on this machine, and under the limit of
+198,000. The statistics and gradient units grow with the lane count because each reads
+and holds one logit a lane.
+
+Outline at eight lanes
+----------------------
+
+The outline follows the rule of `Outline`_: 63% starting utilization over standard
+cells and macros, 1.5:1 with the wide side horizontal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - standard cells
+     - 14,587 um2
+   * - macros
+     - 16 x 702.24 + 2 x 1,404.5 + 2,793.0 = 16,838 um2
+   * - core at 63%
+     - (14,587 + 16,838) / 0.63 = 49,881 um2, 273.5 x 182.4 um at 1.5:1
+   * - core, rounded down to rows and sites
+     - 272.49 x 181.17 um (5,046 sites by 671 rows), 49,370 um2
+   * - utilization at the floorplan
+     - 31,425 / 49,370 = 63.7%
+   * - core origin in the die
+     - (3.024, 2.160) um, as in the 5-lane block
+   * - die
+     - 278.33 x 185.55 um, 1.500:1, 51,645 um2
+
+The die keeps the 5-lane block's margins of about 3 um west and east and 2.2 um south and
+north. ``flow/lanes8/config.mk`` gives both areas.
+
+Floorplan
+---------
+
+The pins stay on the 5-lane block's edges: hidden stream and weight port west, gradient
+port east, exchange link north, ring, scan, clocks and resets south. The floorplan script
+(`Floorplan and clocking`_) finds the macros by role and sizes the regions from the
+synthesized areas, so it draws the derivative without change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Region
+     - x (um)
+     - Contents
+   * - West strip
+     - 3.02 to 11.02
+     - hidden ingress and broadcast drivers, weight loader, sequencer, register file,
+       ring node, synchronizers
+   * - Lane band
+     - 11.02 to 176.94
+     - 8 lane columns of 20.74 um, each with its two weight banks stacked under the north
+       edge and its bit-sliced datapath below them
+   * - Statistics banks
+     - 176.94 to 226.38
+     - two 256x128, each with its 8 um pin channel on its west
+   * - Merge region and logit buffer
+     - 226.38 to 275.52
+     - merge unit in the north-east, logit buffer in the south-east corner
+
+The data flow at eight lanes gives five concerns:
+
+* Lane band. The band takes 165.9 um of the 272.5 um core, as estimated. The rest
+  east of it is 98.6 um, and the statistics banks with their channels take 49.4 um of
+  that. The east logic (7,030 um2) has 10,581 um2 of room there, 66% against the
+  script's aim of 65%, while a lane column is only 37% full, because the core is 21 um
+  taller than the 5-lane core and a lane is no larger. The placer moves the excess of
+  the east units into the band's south-east part, below the stacks, where the result
+  wires from the lanes also run. The script's warning (FLW 903) stands and is read at
+  placement.
+* Result wires. All 256 bits of the logit buffer's word are used, 32 from each lane. The
+  buffer stays in the south-east corner with its pins on its west edge, facing the lanes,
+  and the wires run east under the stacks, where the band is 97 um high (76 um in the
+  5-lane block). The bit-sliced registers end the lanes' write buses in the middle of
+  each column, as in the 5-lane block, whose 51 tracks of overflow lie on these nets and
+  in a lane's accumulator. The derivative's global route is judged on these nets first.
+* Broadcast. The hidden stream and its label sideband leave the west strip registered
+  and run 166 um east to lane 7 (104 um at five lanes), bit ``b`` on the same row in
+  every lane. The load is eight lane registers a bit. Repair buffers the bus, and the
+  path has a whole cycle.
+* Weight reads. Each lane reads its own two banks, stacked above its column, so the read
+  path (218 ps access and the wire in the bank's own channel) is the 5-lane block's. The
+  fill bus runs from the weight loader in the west strip to all 16 banks, registered in
+  the loader, over at most 166 um.
+* Max and sum. The max tree is three pipelined levels of pairwise maxima for any lane
+  count from 4 to 8, so eight lanes add no logic to a stage. The sum of exponentials adds
+  one lane every ``ADD_LATENCY`` (3) cycles, so a row reaches its bank write 46 cycles
+  after it is taken, in place of 37. Four rows a group then use at most 276 of the
+  group's 1,024 cycles, and the merge latency does not depend on the lane count.
+
+Weight fill and slice time change with the lane count as in `Weight fill against slice
+time`_. A fill is 2,048 words, 25% of the shortest slice (``N = 32``), and the memory
+fabric must sustain ``8 / N`` words a cycle.
+
+Clock tree at eight lanes
+-------------------------
+
+The tree is built as in `Clock tree`_: the 19 macro clock pins are held off the net and
+each gets its own BUFx12 from the nearest leaf once the register tree stands, and the
+gated branches are balanced to the same 24 ps window. The root is at the middle of the
+south edge. The farthest sinks are the upper weight banks of lanes 0 and 7, about 138 um
+across and 170 um up from the root, against about 110 and 150 um in the 5-lane block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Budget
+     - Limit
+     - 5-lane block (SS)
+     - Derivative estimate (SS)
+   * - ``clk`` insertion delay
+     - 380 ps
+     - 316.1 ps
+     - about 345 ps
+   * - ``clk`` skew
+     - 60 ps
+     - 34.5 ps
+     - about 35 ps
+
+The estimate adds the longer trunk (about 50 um of buffered M5 and above, about 30 ps at
+SS) to the 5-lane figure. The tree has about 30% more sinks (20,747 registers, 15,931 in
+the 5-lane block), which the leaf level absorbs. The macros remain the latest sinks, and
+each needs 50 ps of input hold.
+
+Power
+-----
+
+The expected power on the workload at TT is taken from the 5-lane block's per-unit
+split (`runs/020-clock-gating.rst`), scaled by the work that each unit does at eight
+lanes. A lane's power is its own, the statistics unit, gradient unit and logit buffer
+handle one logit a lane, and the clock tree follows the register count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - 5-lane (mW)
+     - Scale
+     - Derivative (mW)
+   * - lanes
+     - 5 x 2.89
+     - 8/5
+     - 23.1
+   * - memories, specified figures
+     - 16.0
+     - 22.0/16.0
+     - 22.0
+   * - top level, clock tree and buffers
+     - 7.29
+     - 1.30
+     - 9.5
+   * - statistics unit
+     - 2.97
+     - 8/5
+     - 4.8
+   * - gradient unit
+     - 0.82
+     - 8/5
+     - 1.3
+   * - logit buffer
+     - 0.76
+     - 8/5
+     - 1.2
+   * - merge unit, hidden ingress, sequencer and the rest
+     - 1.78
+     - 1
+     - 1.8
+   * - total
+     - 44.06
+     -
+     - about 64
+
+This is an estimate. The derivative has no power goal of its own, and the 5-lane
+block's goal of 49.2 mW was set against release 1.0 of that block.
+
+Power grid and IR drop
+----------------------
+
+The grid is the 5-lane block's (`Power grid`_), with memory straps and VSS bars in the
+halos of all 19 macros. The memories count 16 x 1.0 + 2 x 1.6 + 2.8 = 22.0 mW for the
+drop analysis. The bump array at the 50 um pitch, centred, has 11 columns and 4 rows on
+the larger die, 24 VDD and 20 VSS bumps (15 each in the 5-lane block). Each VDD bump
+then carries about 2.7 mW and each VSS bump about 3.2 mW, against 2.9 mW in the 5-lane
+block, whose drop was 1.19% on VDD and 0.55% on VSS. Scaled by the current a bump, we
+expect about 1.1% and 0.6%, against the limit of 2%.
+
+Scan
+----
+
+The scan ports are the 5-lane block's 20 chains (19 in ``clk`` and the ring's), so the
+ports stay as they are. With 20,698 scan flops in ``clk``, a core chain holds about
+1,086 flops, above the plan's "about 1,000 flops a chain" as the own floorplan check
+reads it (at most 1,000). More chains would change the ports. This stays open.
+
+Testbench time
+--------------
+
+The bench runs the same 12 runs as release 1.3 on the 8-lane cases. The RTL is about a
+quarter larger, and a column group has eight columns, so a case of the same tokens and
+groups covers 8/5 of the columns. The limit of 40 s for the 12 runs together is measured
+on the derivative (run 029).
+
+
 Protocol models
 ===============
 
