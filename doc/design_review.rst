@@ -13,7 +13,9 @@ architecture and had a review of its own against the requirements and the specif
 plan's text, each fixed there. Release 1.3's padding tokens were planned first, and the
 plan (``doc/specification.rst``, Padding tokens) was reviewed against the requirements
 and the change alone, before the patch was written, by a reviewer who had no part in
-it (rows 21 to 32).
+it (rows 21 to 32). The 8-lane derivative's plan (``doc/specification.rst``, Derivative:
+eight lanes) was reviewed in the same way, against the requirements and the plan alone,
+before the derivative's own floorplan scripts were written (rows 33 to 42).
 
 .. list-table::
    :header-rows: 1
@@ -338,6 +340,89 @@ it (rows 21 to 32).
      - The specification gives the delta by unit and the goals (cells_added at most
        58, cells_removed 0, nets_rerouted at most 262).
      - sign-off's goals check on ``signoff/xent_shard_eco.toml``
+   * - 33
+     - The east units (7,030 um2) have 10,581 um2 of room at eight lanes, 66%, and need
+       12,554 um2 at the placer's 56%. The excess goes below the weight stacks, where the
+       lanes' 256 result wires and 256 start-value wires cross 95 um of height, 24% denser
+       than at five lanes, whose 51 tracks of overflow already lie on these nets.
+     - high
+     - The link pins move over the statistics banks and the merge unit, so that the merge
+       unit's port registers no longer pull it into the stacks' channels
+       (``flow/lanes8/pins.tcl``). A region for the merge unit was tried and raised the
+       overflow fourfold, so it was dropped (run 030). The overflow that is left stays
+       open in ``signoff/pending``.
+     - global route of runs 030 and 031, by unit (``scripts/overflow_edges.py``), and
+       the bit-slice check of all 8 lanes
+   * - 34
+     - 20,698 scan flops in ``clk`` over 19 core chains are about 1,090 flops a chain,
+       above the plan's bound of about 1,000, which the own floorplan check reads as at
+       most 1,000.
+     - medium
+     - None in this pass. The ports stay those of the 5-lane block, so that the
+       derivative keeps its interface. More chains change the port width, which is left
+       to the derivative's closure and listed as open.
+     - ``make step-lanes8-floorplan`` (fails on chain length) and the scan shift through
+       every chain
+   * - 35
+     - The clock root at the middle of the south edge lies in lane 6's column, so the
+       farthest sinks are lane 0's upper bank and the north-east corner (about 307 and
+       319 um Manhattan), not lane 7's banks. The estimate added trunk wire only, and
+       compared with the ungated 5-lane register count.
+     - medium
+     - The specification gives the right geometry, and the routed derivative's extracted
+       figures replace the estimate.
+     - ``make step-lanes8-layout-checks`` (insertion and skew at SS, TT and FF, run 031)
+   * - 36
+     - The plan gave no 5-lane time for the bench's 12 runs, so "under 40 s" at eight
+       lanes could not be judged from it.
+     - medium
+     - The time is measured on the derivative and given with the 5-lane time.
+     - sign-off's bench check on ``signoff/xent_shard_lanes8.toml`` (run 029)
+   * - 37
+     - The repository holds one design, and the derivative adds a second flow
+       configuration, sign-off configuration and case folder beside it.
+     - medium
+     - None. The derivative is the same RTL at another value of the sizing parameter,
+       built from a patched copy as release 1.3's ECO is, because the released 5-lane
+       layouts must rebuild unchanged from the committed files. Its cases have a folder
+       of their own so that the 5-lane cases stay as they are.
+     - ``make signoff``, which rebuilds both 5-lane layouts byte for byte beside the
+       derivative
+   * - 38
+     - The core was not rounded down from 273.5 x 182.4 um: 671 rows of 5,046 sites
+       (63.7%) in place of 675 rows of 5,064 sites (63.1%).
+     - low
+     - The core is 273.46 x 182.25 um (675 rows, 5,064 sites) and the die 279.57 x
+       186.38 um.
+     - ``scripts/start_utilization.tcl`` in ``make step-lanes8-floorplan``
+   * - 39
+     - The IR estimate scales the 5-lane drop by the current a bump, which does not see
+       that both edge columns of the 11-column array are VDD, and named no source for
+       the 5-lane figures.
+     - low
+     - The specification names the source (run 026) and the geometry. Sign-off's drop
+       analysis on the routed derivative decides.
+     - sign-off's ir check on the derivative (run 031)
+   * - 40
+     - The power goal was stated two ways (49.2 mW in the derivative's section, 44.1 mW
+       for release 1.3), while the derivative's limits hold none.
+     - low
+     - The specification says that the derivative has no power goal and why.
+     - ``signoff/xent_shard_lanes8.toml``, which sets no power goal
+   * - 41
+     - With the first fill of 2,048 cycles inside the window, the workload's lane rate
+       would be 3.56 multiply-adds a cycle, below the 3.92 goal.
+     - low
+     - None needed. The bench times a pass from its first accepted hidden beat to its
+       last, so the first fill lies outside the window.
+     - the bench's ``FIGURE lane_macs_per_cycle`` on the derivative (run 029)
+   * - 42
+     - The plan gave no span for the link pins, and the north edge is free of macros only
+       over the statistics banks and the merge region.
+     - low
+     - The link pins keep to the north edge east of the lane band, from 1 um beyond the
+       last weight bank to the die's corner, about 101 um for 164 pins.
+     - the pin-side check of ``scripts/check_floorplan.tcl`` and the global route
 
 Minor points fixed in the plan: the core height is a whole number of 0.27 um rows, and
 the 2% static drop is taken at the typical corner's 0.7 V (14 mV), where it is analysed.

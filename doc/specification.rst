@@ -1680,16 +1680,17 @@ cells and macros, 1.5:1 with the wide side horizontal.
    * - core at 63%
      - (14,587 + 16,838) / 0.63 = 49,881 um2, 273.5 x 182.4 um at 1.5:1
    * - core, rounded down to rows and sites
-     - 272.49 x 181.17 um (5,046 sites by 671 rows), 49,370 um2
+     - 273.46 x 182.25 um (5,064 sites by 675 rows), 49,837 um2
    * - utilization at the floorplan
-     - 31,425 / 49,370 = 63.7%
+     - 31,425 / 49,837 = 63.1%
    * - core origin in the die
      - (3.024, 2.160) um, as in the 5-lane block
    * - die
-     - 278.33 x 185.55 um, 1.500:1, 51,645 um2
+     - 279.57 x 186.38 um, 1.500:1, 52,107 um2
 
-The die keeps the 5-lane block's margins of about 3 um west and east and 2.2 um south and
-north. ``flow/lanes8/config.mk`` gives both areas.
+The die keeps the 5-lane block's west, south and east margins (3.02, 2.16 and 3.08 um),
+and its height is set by the aspect, which leaves 1.96 um north of the core.
+``flow/lanes8/config.mk`` gives both areas.
 
 Floorplan
 ---------
@@ -1835,8 +1836,9 @@ handle one logit a lane, and the clock tree follows the register count.
      -
      - about 64
 
-This is an estimate. The derivative has no power goal of its own, and the 5-lane
-block's goal of 49.2 mW was set against release 1.0 of that block.
+This is an estimate. The derivative's limits hold no power goal. The 5-lane block's
+goals (49.2 mW for release 1.1, 44.1 mW for release 1.3's ECO) were set against that
+block's own earlier releases and do not carry over.
 
 Power grid and IR drop
 ----------------------
@@ -1846,8 +1848,13 @@ halos of all 19 macros. The memories count 16 x 1.0 + 2 x 1.6 + 2.8 = 22.0 mW fo
 drop analysis. The bump array at the 50 um pitch, centred, has 11 columns and 4 rows on
 the larger die, 24 VDD and 20 VSS bumps (15 each in the 5-lane block). Each VDD bump
 then carries about 2.7 mW and each VSS bump about 3.2 mW, against 2.9 mW in the 5-lane
-block, whose drop was 1.19% on VDD and 0.55% on VSS. Scaled by the current a bump, we
-expect about 1.1% and 0.6%, against the limit of 2%.
+block, whose drop at release 1.3 was 1.19% on VDD and 0.55% on VSS (sign-off of the
+ECO's layout, run 026). Scaled by the current a bump, we expect about 1.1% and 0.6%,
+against the limit of 2%. This scaling does not see the array's new geometry. With 11
+columns both edge columns are VDD, so the nearest VSS columns stand about 36 um inside
+the west and east core edges (33 and 8 um in the 5-lane block), and the east strip with
+the logit buffer and the merge unit has no VSS column over it. Sign-off's drop analysis
+on the routed derivative decides.
 
 Scan
 ----
