@@ -11,9 +11,14 @@ CI_LAYOUT_STAGE ?= route
 CI_LAYOUT_DATABASE ?= 5_route
 CI_PLACED_DEF = $(FLOW_DIR)/3_place.def
 
-CI_STEPS = model arith bench gate-compare layout early floorplan equivalence eco-bench eco-layout eco-equivalence
+# The 5-lane layout and the 8-lane derivative's are built side by side
+# (step-layouts in mk/lanes8.mk).
+CI_STEPS = model arith bench gate-compare layouts early floorplan equivalence eco-bench eco-layout eco-equivalence \
+	lanes8-bench lanes8-early lanes8-equivalence
 SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop equivalence-final idle-power gate-compare \
-	eco-bench eco-layout eco-signoff eco-layout-checks eco-scan-shift eco-xprop eco-equivalence eco-idle-power handoff
+	eco-bench eco-layout eco-signoff eco-layout-checks eco-scan-shift eco-xprop eco-equivalence eco-idle-power handoff \
+	lanes8-bench lanes8-layout-final lanes8-signoff lanes8-floorplan lanes8-layout-checks lanes8-scan-shift lanes8-xprop \
+	lanes8-equivalence-final lanes8-idle-power
 
 # Every step runs even after an earlier one failed, so one run shows every miss.
 # $(1) steps, $(2) summary file

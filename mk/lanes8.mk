@@ -133,3 +133,10 @@ step-lanes8-idle-power: lanes8-copy
 .PHONY: step-layouts step-lanes8-bench step-lanes8-layout step-lanes8-layout-final step-lanes8-early \
 	step-lanes8-equivalence step-lanes8-equivalence-final step-lanes8-signoff step-lanes8-floorplan \
 	step-lanes8-layout-checks step-lanes8-scan-shift step-lanes8-xprop step-lanes8-idle-power
+
+# PICTURE
+lanes8-image: $(LANES8_FLOW)/final.def
+	LAYOUT_DEF=$(LANES8_FLOW)/5_route.def LAYOUT_IMAGE=doc/lanes8.png QT_QPA_PLATFORM=offscreen \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/layout_image.tcl
+
+.PHONY: lanes8-image
