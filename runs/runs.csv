@@ -1,28 +1,28 @@
-run,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_um2,note
-001-first-placement,place,5,-34.7,-123.8,,,,25713,SS with scan and 5% OCV; 165 flops left without scan by the floorplan's Vt swap
-002-first-tree,cts,5,-0.4,,8264 hold buffers; not met within 15 ps margin,,,,memory clock pins at 388 ps over long leaf wires
-003-memory-clock-buffers,cts,5,-112.4,-1224,16935 violations after 11380 hold buffers,,,26102,gated branches 120 ps early against free registers
-004-power-grid,floorplan,5,,,,,,,grid with M8 and M9; static drop 1.20% VDD and 1.88% VSS at 56 mW estimated
-005-balanced-tree,cts,5,11.3,0,+5.6 ps at FF; 4257 hold buffers,,,26212,synthesis margin of 5%; gated branches measured balanced; hold margin 15 to 5 ps
-006-global-route,route,5,16.8,0,,163,1,26721,statistics bank channel 4 um; clock pin off track
-007-statistics-channels,route,5,24.1,0,,84,0,26682,statistics channels 8 um
-008-mirrored-bank,route,5,13.1,0,,117,1,,second statistics bank mirrored; dropped
-009-channel-density,final,5,24.9,0,+3.3 ps at FF; 0 violations,77,0,26682,channels at 40% density in global placement; sign-off shift mode and three scan ports fail
-010-sign-off-timing,final,5,33.6,0,+2.6 ps at FF (sign-off); 0 violations,70,0,26791,sign-off slack and electrical pass; scan ports buffered; chain 19 timed on the ring clock in shift mode
-011-newer-rtl,final,5,32.5,0,+3.4 ps at FF (sign-off); 0 violations,89,0,26708,same flow on the newer RTL; sign-off slack and electrical pass; skew 58.4 ps at SS
-012-first-whole-sign-off,signoff,5,32.5,0,+3.4 ps at FF (sign-off); 0 violations,89,0,26708,whole sign-off: all timing and logic checks pass; static drop 2.76% VDD and 4.07% VSS fails
-013-review-fixes-layout,final,5,36.2,0,0 violations (flow); 140 input paths padded to 12 ps,104,0,26827,second review's RTL; memory straps; slice registers FIRM from the tree stage; skew 59.8 ps at SS
-014-second-whole-sign-off,signoff,5,42.4,0,+2.6 ps at FF (sign-off); 0 violations,104,0,26827,whole sign-off: every check passes; drop 1.44% VDD and 1.45% VSS; power 57.5 mW
-015-memory-clock-and-hold-eco,signoff,5,31.7,0,+6.9 ps at FF (sign-off); 0 violations,103,0,26684,memory clock buffers BUFx12; 12 ps hold margin on memory inputs at the tree stage and by ECO after routing; skew 36.9 ps at SS; whole sign-off passes
-016-placement-density,signoff,5,35.3,0,+5.5 ps at FF (sign-off); 0 violations,35,0,26788,placement target density 56%; ECO rounds repeat until no port or memory path is under 12 ps; skew 35.3 ps at SS; drop 1.80% VSS; whole sign-off passes
-017-die-aspect-and-closure,signoff,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,die 1.5:1 (246.74 x 164.49 um); accumulator slice columns folded from the east; VSS bars across memory halos; 8 ps routed hold margin on every path; drop 1.45% VDD and 0.78% VSS; whole sign-off passes
-018-release-1.0,signoff,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,fresh clone of 6d583e2: make signoff 8 of 8 steps; record equal to full9; make handoff 13 checks; signoff --release passes
-019-release-1.0-power,none,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,no build: full9's power split by group and unit (57.9 mW; registers 23.5 and clock tree 9.8); idle logic power 18.33 mW by make idle-power
-020-clock-gating,signoff,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,52 clock gates (46 new) from 4bcfc26; 44.06 mW on the workload (goal 49.2) and 1.13 mW idle; skew 55.8 ps at SS; 5920 + 2562 hold buffers; full10 and full11 (--record) pass
-021-release-1.1,signoff,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,fresh clone of 0a943bd: make signoff 10 of 10 steps; record equal to full11; make handoff 13 checks; signoff --release passes
-022-clock-tree-measure,none,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,no build: release 1.1's clock on sign-off's SPEF 335.8 ps insertion and 62.9 ps skew at SS (the clock tree report had read no wire parasitics); hold buffers 41% scan links and 38% memory inputs; flow against sign-off differs only by cut resistance
-023-balanced-tree,signoff,5,49.1,0,+7.4 ps at FF (sign-off); 0 violations,51,0,26542,58de5cc: forecast from extraction rules; tree balanced on global routes (251 delay buffers); chains by clock leaf; skew 34.2/32.9/31.5 ps SS/TT/FF; 2568 + 830 hold buffers; 43.85 mW; full12 --record passes
-024-sign-off-extraction,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,8f19fff and 9cc6b1c: route ECO and hand-off SPEF extracted as sign-off extracts (equal SPEF); 27 ECO pads (13 before); memory input hold at FF 7.4 -> 12.05 ps; hand-off readback equals sign-off; full13 --record passes
-025-release-1.2,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,fresh clone of 7955e72: make signoff 10 of 10 steps; record equal to full13 and final DEF identical to run 024; make handoff 13 checks; signoff --release passes (29)
-026-padding-eco,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,7df7955 and 043dbff: padding tokens as an ECO on release 1.2's routing; 27 cells added 0 moved 0 removed; 66 nets rerouted; equivalence checker: equal to the patched RTL; 43.854 mW; full14 and full15 --record pass
-027-release-1.3,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,fresh clone of e9a6a18: make signoff 18 of 18 steps (release 1.2 and the ECO); both records equal to full14 and full15 and both final DEFs identical to run 026; make handoff 13 checks on the ECO; signoff --release passes for both (29 and 30)
+run,configuration,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_um2,note
+001-first-placement,xent_shard,place,5,-34.7,-123.8,,,,25713,SS with scan and 5% OCV; 165 flops left without scan by the floorplan's Vt swap
+002-first-tree,xent_shard,cts,5,-0.4,,8264 hold buffers; not met within 15 ps margin,,,,memory clock pins at 388 ps over long leaf wires
+003-memory-clock-buffers,xent_shard,cts,5,-112.4,-1224,16935 violations after 11380 hold buffers,,,26102,gated branches 120 ps early against free registers
+004-power-grid,xent_shard,floorplan,5,,,,,,,grid with M8 and M9; static drop 1.20% VDD and 1.88% VSS at 56 mW estimated
+005-balanced-tree,xent_shard,cts,5,11.3,0,+5.6 ps at FF; 4257 hold buffers,,,26212,synthesis margin of 5%; gated branches measured balanced; hold margin 15 to 5 ps
+006-global-route,xent_shard,route,5,16.8,0,,163,1,26721,statistics bank channel 4 um; clock pin off track
+007-statistics-channels,xent_shard,route,5,24.1,0,,84,0,26682,statistics channels 8 um
+008-mirrored-bank,xent_shard,route,5,13.1,0,,117,1,,second statistics bank mirrored; dropped
+009-channel-density,xent_shard,final,5,24.9,0,+3.3 ps at FF; 0 violations,77,0,26682,channels at 40% density in global placement; sign-off shift mode and three scan ports fail
+010-sign-off-timing,xent_shard,final,5,33.6,0,+2.6 ps at FF (sign-off); 0 violations,70,0,26791,sign-off slack and electrical pass; scan ports buffered; chain 19 timed on the ring clock in shift mode
+011-newer-rtl,xent_shard,final,5,32.5,0,+3.4 ps at FF (sign-off); 0 violations,89,0,26708,same flow on the newer RTL; sign-off slack and electrical pass; skew 58.4 ps at SS
+012-first-whole-sign-off,xent_shard,signoff,5,32.5,0,+3.4 ps at FF (sign-off); 0 violations,89,0,26708,whole sign-off: all timing and logic checks pass; static drop 2.76% VDD and 4.07% VSS fails
+013-review-fixes-layout,xent_shard,final,5,36.2,0,0 violations (flow); 140 input paths padded to 12 ps,104,0,26827,second review's RTL; memory straps; slice registers FIRM from the tree stage; skew 59.8 ps at SS
+014-second-whole-sign-off,xent_shard,signoff,5,42.4,0,+2.6 ps at FF (sign-off); 0 violations,104,0,26827,whole sign-off: every check passes; drop 1.44% VDD and 1.45% VSS; power 57.5 mW
+015-memory-clock-and-hold-eco,xent_shard,signoff,5,31.7,0,+6.9 ps at FF (sign-off); 0 violations,103,0,26684,memory clock buffers BUFx12; 12 ps hold margin on memory inputs at the tree stage and by ECO after routing; skew 36.9 ps at SS; whole sign-off passes
+016-placement-density,xent_shard,signoff,5,35.3,0,+5.5 ps at FF (sign-off); 0 violations,35,0,26788,placement target density 56%; ECO rounds repeat until no port or memory path is under 12 ps; skew 35.3 ps at SS; drop 1.80% VSS; whole sign-off passes
+017-die-aspect-and-closure,xent_shard,signoff,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,die 1.5:1 (246.74 x 164.49 um); accumulator slice columns folded from the east; VSS bars across memory halos; 8 ps routed hold margin on every path; drop 1.45% VDD and 0.78% VSS; whole sign-off passes
+018-release-1.0,xent_shard,signoff,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,fresh clone of 6d583e2: make signoff 8 of 8 steps; record equal to full9; make handoff 13 checks; signoff --release passes
+019-release-1.0-power,xent_shard,none,5,34.8,0,+7.7 ps at FF (sign-off); 0 violations,27,0,26760,no build: full9's power split by group and unit (57.9 mW; registers 23.5 and clock tree 9.8); idle logic power 18.33 mW by make idle-power
+020-clock-gating,xent_shard,signoff,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,52 clock gates (46 new) from 4bcfc26; 44.06 mW on the workload (goal 49.2) and 1.13 mW idle; skew 55.8 ps at SS; 5920 + 2562 hold buffers; full10 and full11 (--record) pass
+021-release-1.1,xent_shard,signoff,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,fresh clone of 0a943bd: make signoff 10 of 10 steps; record equal to full11; make handoff 13 checks; signoff --release passes
+022-clock-tree-measure,xent_shard,none,5,25.1,0,+7.4 ps at FF (sign-off); 0 violations,28,0,26759,no build: release 1.1's clock on sign-off's SPEF 335.8 ps insertion and 62.9 ps skew at SS (the clock tree report had read no wire parasitics); hold buffers 41% scan links and 38% memory inputs; flow against sign-off differs only by cut resistance
+023-balanced-tree,xent_shard,signoff,5,49.1,0,+7.4 ps at FF (sign-off); 0 violations,51,0,26542,58de5cc: forecast from extraction rules; tree balanced on global routes (251 delay buffers); chains by clock leaf; skew 34.2/32.9/31.5 ps SS/TT/FF; 2568 + 830 hold buffers; 43.85 mW; full12 --record passes
+024-sign-off-extraction,xent_shard,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,8f19fff and 9cc6b1c: route ECO and hand-off SPEF extracted as sign-off extracts (equal SPEF); 27 ECO pads (13 before); memory input hold at FF 7.4 -> 12.05 ps; hand-off readback equals sign-off; full13 --record passes
+025-release-1.2,xent_shard,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,fresh clone of 7955e72: make signoff 10 of 10 steps; record equal to full13 and final DEF identical to run 024; make handoff 13 checks; signoff --release passes (29)
+026-padding-eco,xent_shard-eco,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,7df7955 and 043dbff: padding tokens as an ECO on release 1.2's routing; 27 cells added 0 moved 0 removed; 66 nets rerouted; equivalence checker: equal to the patched RTL; 43.854 mW; full14 and full15 --record pass
+027-release-1.3,xent_shard and xent_shard-eco,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,fresh clone of e9a6a18: make signoff 18 of 18 steps (release 1.2 and the ECO); both records equal to full14 and full15 and both final DEFs identical to run 026; make handoff 13 checks on the ECO; signoff --release passes for both (29 and 30)
