@@ -1696,9 +1696,12 @@ Floorplan
 ---------
 
 The pins stay on the 5-lane block's edges: hidden stream and weight port west, gradient
-port east, exchange link north, ring, scan, clocks and resets south. The floorplan script
-(`Floorplan and clocking`_) finds the macros by role and sizes the regions from the
-synthesized areas, so it draws the derivative without change:
+port east, exchange link north, ring, scan, clocks and resets south. On the north edge the
+link keeps to the part east of the lane band, from 1 um beyond the last weight bank to
+the corner (about 101 um for 164 pins), over the statistics banks and the merge unit
+(``flow/lanes8/pins.tcl``). The floorplan script (`Floorplan and clocking`_) finds the
+macros by role and sizes the regions from the synthesized areas, so it draws the
+derivative without change:
 
 .. list-table::
    :header-rows: 1
@@ -1724,17 +1727,19 @@ synthesized areas, so it draws the derivative without change:
 
 The data flow at eight lanes gives five concerns:
 
-* Lane band. The band takes 165.9 um of the 272.5 um core, as estimated. The rest
-  east of it is 98.6 um, and the statistics banks with their channels take 49.4 um of
-  that. The east logic (7,030 um2) has 10,581 um2 of room there, 66% against the
-  script's aim of 65%, while a lane column is only 37% full, because the core is 21 um
-  taller than the 5-lane core and a lane is no larger. The placer moves the excess of
-  the east units into the band's south-east part, below the stacks, where the result
-  wires from the lanes also run. The script's warning (FLW 903) stands and is read at
-  placement.
+* Lane band. The band takes 165.9 um of the 273.5 um core, as estimated. The rest
+  east of it is 99.6 um, and the statistics banks with their channels take 49.4 um of
+  that. The east logic (7,030 um2) has about 10,860 um2 of room there, 65%, while a lane
+  column is only 37% full, because the core is 22 um taller than the 5-lane core and a
+  lane is no larger. At the placer's 56% the east units need about 12,550 um2, so part
+  of them is placed in the lane band. With the link pins along the whole north edge,
+  the merge unit's port registers were drawn into the stacks' pin channels and its
+  log2 was spread along the band's south edge (run 030). Holding the merge unit in the
+  north-east by a region moved the statistics unit into the band instead and raised the
+  overflow fourfold, so no region is used.
 * Result wires. All 256 bits of the logit buffer's word are used, 32 from each lane. The
   buffer stays in the south-east corner with its pins on its west edge, facing the lanes,
-  and the wires run east under the stacks, where the band is 97 um high (76 um in the
+  and the wires run east under the stacks, where the band is 95 um high (73 um in the
   5-lane block). The bit-sliced registers end the lanes' write buses in the middle of
   each column, as in the 5-lane block, whose 51 tracks of overflow lie on these nets and
   in a lane's accumulator. The derivative's global route is judged on these nets first.
@@ -1762,8 +1767,9 @@ Clock tree at eight lanes
 The tree is built as in `Clock tree`_: the 19 macro clock pins are held off the net and
 each gets its own BUFx12 from the nearest leaf once the register tree stands, and the
 gated branches are balanced to the same 24 ps window. The root is at the middle of the
-south edge. The farthest sinks are the upper weight banks of lanes 0 and 7, about 138 um
-across and 170 um up from the root, against about 110 and 150 um in the 5-lane block.
+south edge, which lies in lane 6's column. The farthest sinks are lane 0's upper weight
+bank and the merge unit in the north-east corner, about 307 and 319 um from the root
+(Manhattan), against about 269 and 283 um in the 5-lane block.
 
 .. list-table::
    :header-rows: 1
@@ -1782,10 +1788,11 @@ across and 170 um up from the root, against about 110 and 150 um in the 5-lane b
      - 34.5 ps
      - about 35 ps
 
-The estimate adds the longer trunk (about 50 um of buffered M5 and above, about 30 ps at
-SS) to the 5-lane figure. The tree has about 30% more sinks (20,747 registers, 15,931 in
-the 5-lane block), which the leaf level absorbs. The macros remain the latest sinks, and
-each needs 50 ps of input hold.
+The estimate adds the longer trunk (about 40 um more of buffered wire on M5 and above,
+about 30 ps at SS) to the 5-lane figure, and assumes that the leaf level absorbs the 25%
+more registers (20,747 against 16,599 in release 1.3's netlist) and the six more
+macros. It is an estimate only, and the routed derivative's extracted figures replace
+it. The macros need 50 ps of input hold each.
 
 Power
 -----

@@ -1,0 +1,260 @@
+===============
+Release history
+===============
+
+xent_shard has had four releases. Release 1.0 is the first, release 1.1 added the
+clock gating, release 1.2 balanced the gated clock tree on extracted wires, and release
+1.3 added padding tokens as an ECO on release 1.2's routed layout. Each release is one
+commit, and its record in ``runs/`` gives the release run on a fresh clone of it.
+
+Releases
+========
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``e9a6a18``. It is release 1.2's layout, rebuilt by ``make`` from
+release 1.2's committed RTL, scripts, bench and cases, with the padding-token ECO on top
+(``doc/specification.rst``, Padding tokens, and ``runs/026-padding-eco.rst``). The change
+lives as patches in ``eco/``, which ``make`` applies to a copy in ``build/eco/src``. The
+ECO stage (``flow/eco_padding.tcl``) adds 27 cells to release 1.2's routed database,
+moves and removes none, and routes 66 nets again. ``signoff/xent_shard_eco.toml`` signs
+the ECO off with a ``[frozen]`` table whose start is release 1.2's final layout.
+
+In the release run on a fresh clone (``runs/027-release-1.3.rst``):
+
+- ``make signoff`` passed its 18 steps in 82 minutes. These are release 1.2's layout and
+  the ECO's, each with its whole ``signoff run`` (SIGNOFF PASS, 29 and 30 passed, each
+  ``record`` equal to ``full14`` and ``full15``, and both final DEFs byte for byte those
+  of run 026), the own checks on both, the patched bench's case comparison, the ECO's
+  equivalence with the patched RTL, and the hand-off views.
+- ``make handoff`` on the same build, from the ECO's layout, passed 13 view checks.
+- ``signoff run ... --release`` passed for both configurations, with SIGNOFF PASS and 29
+  passed for ``signoff/xent_shard.toml`` and 30 for ``signoff/xent_shard_eco.toml``. The
+  release bars read signoff's own checks only, so they do not see the project's own
+  ``global_route_overflow`` row, which stays open.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout built from a fresh clone of commit ``7955e72`` with ``make
+signoff``, and the hand-off views that ``make handoff`` wrote from that build
+(``runs/025-release-1.2.rst``). On the frozen outline and with release 1.1's RTL, it
+balances release 1.1's gated clock tree on extracted wires, removes most of the hold
+buffers that the imbalance cost, and takes the hold margins and the hand-off views on
+sign-off's own extraction (``runs/022-clock-tree-measure.rst`` to
+``runs/024-sign-off-extraction.rst``).
+
+In the release run:
+
+- ``make signoff`` passed its 10 steps in 48 minutes. These are the layout to GDS, the
+  whole ``signoff run`` (SIGNOFF PASS, 29 passed, ``record`` equal to
+  ``runs/signoff.csv`` of ``full13``, and a final DEF byte for byte that of run 024), the
+  floorplan and scan targets, the own layout checks, the scan shift through every chain,
+  the four-state check, equivalence of the final netlist with the RTL, idle power, the
+  gate comparison and the hand-off views.
+- ``make handoff`` on the same build passed 13 view checks and failed none.
+- ``signoff run signoff/xent_shard.toml --release`` gave SIGNOFF PASS with 29 passed. The
+  release bars read signoff's own checks only, so they do not see the project's own
+  ``global_route_overflow`` row, which stays open (see Open below).
+
+Releases 1.1 and 1.0
+--------------------
+
+Release 1.1 is commit ``0a943bd`` (``runs/021-release-1.1.rst``), which added the clock
+gating. Release 1.0 is commit ``6d583e2`` (``runs/018-release-1.0.rst``).
+
+Rebuilding a release
+--------------------
+
+Each release (1.3 at ``e9a6a18``, 1.2 at ``7955e72``, 1.1 and 1.0) is rebuilt, with its
+sign-off, own checks and hand-off views, by ``git checkout`` of its commit and ``make
+signoff`` with an empty ``build/``. At release 1.3 that builds and signs off both release
+1.2's layout and the ECO's, and ``make handoff`` writes the views from the ECO's.
+
+The hand-off views are the GDS, the LEF abstract, the netlist, Liberty at SS, TT and FF,
+SPEF at each corner, the SDC by mode (all in ``build/handoff/``, written by ``make
+handoff``) and the slice placement script ``flow/bitslice.tcl``, which
+``doc/integration.rst`` describes.
+
+Sign-off of release 1.3
+=======================
+
+The figures of this section come from two whole sign-off runs with ``--record`` on one
+build. ``full14`` is ``signoff/xent_shard.toml`` (release 1.2's layout) and ``full15`` is
+``signoff/xent_shard_eco.toml`` (the ECO's layout). Both were built by ``make final`` and
+``make eco-layout`` from commit ``7df7955``, whose layout inputs are those of the release
+commit ``e9a6a18``, and the bench and cases are those of ``043dbff``. Excerpts are in
+``runs/026-padding-eco.rst``, and ``runs/signoff.csv`` holds both configurations'
+recorded figures. The release run of ``runs/027-release-1.3.rst`` rebuilt the same
+layouts.
+
+``full14`` ends in SIGNOFF PASS with 28 checks passed, and ``full15`` in SIGNOFF PASS with
+29 (its ``frozen`` check too). Not applicable in both: the kit has no antenna rules, no
+view is rebuilt, the block holds no hardened sub-block, no fault is listed, and the
+figures were written, not compared. ``full14`` freezes nothing. The one open item is a
+project row of its own (see Open below).
+
+Closed in release 1.3
+---------------------
+
+- Function. The patched model passes its 33 tests, six of them on the padding rule, and
+  the patched bench passes its 12 runs on the patched RTL and on the synthesized and
+  routed netlists, with padding tokens in nine runs (first and last tokens, runs, a
+  whole block, beside labels outside the shard, on the last group's empty lane at the
+  top of the vocabulary, chip7's top column, both passes, across a core reset during a
+  gradient pass). ``make eco-cases-compare`` holds every other case to release 1.2's.
+- The ECO's final netlist is equivalent to the patched RTL (``make eco-equivalence``),
+  and sign-off's ``equiv`` and ``rtl`` checks pass against the patched copy's synthesis
+  and RTL.
+- Frozen. Ports, pins, pin order, outline, placement, clock tree and the M8 and M9 mesh
+  with their vias are unchanged since release 1.2's final layout. 27 cells were added
+  (goal at most 58), 0 removed (at most 0), 0 resized, 0 moved, and 66 nets rerouted (at
+  most 262). The goals were derived from the patched copy's synthesis before the first
+  ECO run (``doc/specification.rst``, Padding tokens).
+- Setup +49.1 ps at SS (goal at least +30 ps), hold +7.6 ps at FF, 43.854 mW on the
+  workload (goal at most 44.1 mW), 1.105 mW of idle logic power (at most 1.13 mW).
+
+Closed since release 1.2
+------------------------
+
+These hold on release 1.2's layout (``full14``), and on the ECO's (``full15``) with the
+figures of the list above and of the targets table in the README.
+
+- RTL, reference model and testbench. The bench's 12 runs pass on the RTL and on the
+  synthesized and routed netlists. Coverage is 99.3% of lines and 98.8% of branches,
+  and the bench catches all 30 drawn mutants (2 more were proved equivalent) and 19 of
+  20 in control logic.
+- Power. The block draws 43.85 mW on the workload at TT, against the goal of at most
+  49.2 mW (15% below release 1.0's 57.9 mW), which sign-off judges, and release 1.1's
+  44.06 mW. Idle logic power at TT is 1.105 mW, against at most half of release 1.0's
+  18.33 mW (``make idle-power``).
+- Clock tree. Skew is 34.2 ps at SS, 32.9 at TT and 31.5 at FF, against the 40 ps that
+  the tree builder is given and release 1.1's 62.9, 46.2 and 39.0 ps on extracted wires.
+  Insertion is 315.9, 233.8 and 187.2 ps (limit 380). The tree stage evens the gated
+  branches out on global routes priced by the extraction rules
+  (``doc/specification.rst``, Clock tree).
+- Hold buffers. 3,398 come from the repair steps and 34 are margin pads, 3,432 in all,
+  against 8,482 in release 1.1 and 5,389 in release 1.0, after the scan chains were
+  reordered by clock leaf and the memories clocked earlier (runs 023 and 024).
+- The clock gates change no output. ``make gate-compare`` runs every bench run beside a
+  copy whose gates ``scan_en`` holds open, and finds no difference.
+- The review of the clock gating (``doc/design_review.rst``, rows 17 to 20) found no
+  lost load and four faults in the plan's text, each fixed.
+- Timing at every corner in both modes, with extracted parasitics and 5% OCV, gives
+  setup +49.1 ps at SS and hold +7.6 ps at FF. Input port paths keep 6 ps of hold slack,
+  memory inputs 12 ps and every other path 6 ps after routing, taken by an ECO on the
+  routed database that extracts as sign-off does (``doc/specification.rst``, Hold
+  repair). At FF no endpoint has less than 6 ps at sign-off, and the worst memory input
+  has 12.05 ps.
+- Equivalence of the routed netlist with the synthesized one and with the RTL.
+- Static IR drop is 1.19% on VDD and 0.55% on VSS, with the memories at their specified
+  power and the bump array centred on the die (``doc/specification.rst``, Power grid).
+- Clock-domain crossings, structure, placement, grid, routing, DRC, LVS.
+- Outline. The die is 1.5:1 at 246.74 x 164.49 um (40,587 um2, where the specification's
+  goal is at most 40,600 um2) around the frozen 1.5:1 core, with the macro sites and
+  pins of release 1.0.
+- The project's own checks: scan shift through all 20 chains, no unknown control
+  output after reset (RTL and netlist), clock insertion and skew at each corner,
+  SLVT share, bit-slice placement per lane, floorplan and scan targets (die and core
+  aspect included), idle power, the gate comparison, and the hand-off views (``make
+  handoff``, whose shift SDC now leaves only 54 endpoints untimed, each expected). The
+  hand-off SPEF is sign-off's extraction, and the read-back of the views gives
+  sign-off's setup and hold within 0.2 ps (run 024).
+
+Open
+----
+
+The open item is the ``global_route_overflow`` row in ``signoff/pending``.
+
+- Global routing ends with 51 tracks of overflow against the router's adjusted
+  capacity (19 on M6, 15 on M4, 12 on M2, runs 023 and 024), against 28 in release 1.1
+  and 27 in release 1.0. Detailed routing ends with no violation. The 49 edges lie in
+  the lane band between x 17 and 110 um, 15 of them on top-level nets between the lanes
+  and the logit buffer and 10 tracks in lane 4's accumulator (run 026, ``make
+  eco-overflow``). The ECO's incremental routes add no marker. One ECO net, the second
+  padding repeater's output, crosses two of the edges.
+- Three attempts are recorded: sparser supply stacks (worse, run 015), a placement
+  density of 56% (103 to 35 tracks, run 016) and the accumulator's slice columns folded
+  from the east end of each lane (35 to 27, run 017).
+
+Known weaknesses
+================
+
+Each of these is within its limit.
+
+- Release 1.3's padding logic holds no drawn mutant, since the draw follows each
+  expression's text and fell on release 1.2's lines. The patched bench fails on release
+  1.2's RTL in exactly the nine changed runs, and every gradient bit and the loss show
+  on some padding token, but bits 15 and 14 and the loss each show in one case only
+  (chip7, and the special case's NaN block).
+- The ``partial`` case moved to the top of the vocabulary for release 1.3, so labels on
+  its second empty lane are now padding. An ordinary label on an empty lane is tested
+  on the first only.
+- The ECO unloads the 16 ``out_gradient`` flops' QN nets, so their scan links lost 10 to
+  13 ps of hold at FF (11.2 to 14.6 ps left, above the 6 ps margin). The router also
+  rerouted five nets that the ECO did not touch, the top-level ``clk`` net among them,
+  which moved the clock skew by up to 0.3 ps.
+- The hand-off read-back on the ECO's views gives setup at TT 0.8 ps below sign-off's
+  (0.2 ps on release 1.2's). The cause was not looked into.
+- Release 1.1's clock figures (205.2 ps and 55.8 ps at SS) came from a clock tree
+  report that read no wire parasitics. On its own extraction release 1.1 had 62.9 ps
+  of skew at SS, over the 60 ps limit (run 022). Sign-off has no skew check of its own.
+- The clock skew at FF, 31.5 ps, is below release 1.1's 39.0 ps on extracted wires, but
+  0.4 ps above the 31.1 ps that release 1.1 published from the report without wire
+  parasitics. The two were not measured alike.
+- A path keeps its hold margin only where it has 100 ps of setup slack to give. At FF,
+  109 endpoints have less than 12 ps of hold at sign-off, none of them a memory input
+  and none under 6 ps. The tree stage and global route still time on the place-and-route
+  tool's forecast of the wires, and the route ECO corrects them on sign-off's extraction.
+- The clock balance reads the slow corner only, and the 24 ps window is met where a
+  whole clock gate or leaf can be delayed. The lanes' result registers now come early
+  against the logit buffer's, and 240 hold buffers sit on paths between gated branches
+  (116 in release 1.1).
+- Mutant 104 of the control draw (bit 0 of lane 3's leading-zero count stuck at 0)
+  survives the bench. ``make mutant-proofs`` (about 2 minutes on 4 threads) proves it
+  equal to the RTL. With an odd count the step reaches the accumulator one bit short of
+  normalized with its exponent one higher, which is the same value. The proof compares
+  the whole lane with a copy whose count reads bit 0 as 0, made in ``build/`` by
+  ``scripts/stuck_register.py``. Every signal of the two lanes that shares a name is
+  proved equal at every cycle, except the 33 step and accumulator signals listed in
+  ``tb/proofs/lane_step_encoding.txt``, and the rounded sum is then proved equal from
+  any state in 64 cases of the count. It assumes that both lanes start from the same
+  state and that the weight memories, cut out at their pins, answer equal inputs with
+  equal data, and it puts no rule on the lane's inputs. The same target must find bit
+  0 held at 1 different, and fails when a case is undecided. The sign-off's own mutant
+  check does not read this proof and still lists 104 as a survivor.
+- Release 1.0's draw also held a survivor in the statistics unit's label offset (bit 4
+  stuck at 0), shown by a reading of the RTL to reach no port. The gated RTL's draw
+  does not hold it, and the reading was not turned into a proof.
+- The gate comparison sees a gate that closes too early only where the change reaches
+  an output within one of the 12 bench runs. It showed no need for the 40-cycle
+  exchange tail or for opening the pass window one cycle before the pass is armed,
+  which the specification keeps so that every gated register holds the value it
+  would hold without its gate.
+- The full-queue case of the ``partial`` run depends on today's sizes (a gradient queue
+  of 8 beats, two beats a token at ``LANES = 5``). If they change it still passes, but
+  no longer reaches the full queue.
+- The kit's memory views carry placeholder power, which sign-off would add to the
+  specified memory power. The drop analysis reads copies without it
+  (``scripts/memory_views.py``), so the memories count exactly their specified power.
+- The memories' timing views are typical only, so sign-off's figures on paths into
+  and out of them are estimates.
+
+The block is one flat level, so flat timing across a hierarchy does not apply.
+
+RTL freeze
+==========
+
+The RTL is frozen at a core of 240.62 x 160.11 um, derived in ``doc/specification.rst``
+from the measured synthesis at 63% starting utilization. The die was first 244.73 x
+164.49 um (1.488:1) and is now 246.74 x 164.49 um, so that the block's outline is 1.5:1
+as well. After the freeze an RTL change needs a reason from a report, a review or a
+failing test. Each change since is named by its reason:
+
+- ``grad_last`` held low between beats (unknown-output check)
+- the command register loaded only on a CONTROL write (crossing check)
+- the six cases of the second review of the plan (design review rows 11 to 16), which
+  added ``hid_pass``, ``wgt_pass``, ``LAST_LANES`` and the ring answer status and raised
+  INFO's version to 2
+- the clock gating of release 1.1 (release 1.0's power analysis, run 019)
