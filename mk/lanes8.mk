@@ -63,8 +63,14 @@ LANES8_ROUTE_DRC_REPORT = $(LANES8_RESULTS:results/%=reports/%)/5_route_drc.rpt
 LANES8_EQUIVALENCE = $(LANES8_MAKE) equivalence-layout EQUIVALENCE_DESIGN=$(LANES8_SRC)/design.json \
 	LAYOUT_NETLIST_DIR=build/ci/lanes8_netlist EQUIVALENCE_ROOT=$(shell readlink -f build)/ci/lanes8_equivalence
 
+# The derivative runs in the background rather than under make -j, because a
+# job server would let the stock flow build its own stages out of order.
 step-layouts:
-	$(MAKE) --no-print-directory -j 2 step-layout step-lanes8-layout
+	@mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory step-lanes8-layout > $(CI_DIR)/lanes8_layout.log 2>&1 & lanes8=$$!; \
+	  status=0; $(MAKE) --no-print-directory step-layout || status=1; \
+	  wait $$lanes8 || status=1; \
+	  tail -n 20 $(CI_DIR)/lanes8_layout.log; exit $$status
 
 step-lanes8-bench: $(SIGNOFF_MEMORY_VIEWS)
 	$(MAKE) --no-print-directory lanes8-bench
@@ -88,13 +94,9 @@ step-lanes8-equivalence: lanes8-copy
 step-lanes8-equivalence-final: lanes8-copy
 	$(LANES8_EQUIVALENCE) EQUIVALENCE_STAGE=6_final
 
-# A whole sign-off of the 5-lane block peaked at 36 GB with 8 jobs, and the
-# derivative is a quarter larger on a 47 GB machine, so it runs 4 jobs.
-LANES8_SIGNOFF_JOBS = 4
-
 step-lanes8-signoff: $(SIGNOFF_MEMORY_VIEWS) lanes8-copy
 	$(LANES8_MAKE) final
-	signoff run $(LANES8_CONFIG) -j $(LANES8_SIGNOFF_JOBS)
+	signoff run $(LANES8_CONFIG) -j $(CI_THREADS)
 
 step-lanes8-floorplan:
 	test -f $(LANES8_FLOW)/final.def
