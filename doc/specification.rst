@@ -1794,6 +1794,9 @@ more registers (20,747 against 16,599 in release 1.3's netlist) and the six more
 macros. It is an estimate only, and the routed derivative's extracted figures replace
 it. The macros need 50 ps of input hold each.
 
+On the first full pass (run 031) the extracted tree had 355.7 ps of insertion delay and
+36.5 ps of skew at SS, 265.2 and 34.6 ps at TT, and 213.9 and 35.1 ps at FF.
+
 Power
 -----
 
@@ -1861,7 +1864,9 @@ against the limit of 2%. This scaling does not see the array's new geometry. Wit
 columns both edge columns are VDD, so the nearest VSS columns stand about 36 um inside
 the west and east core edges (33 and 8 um in the 5-lane block), and the east strip with
 the logit buffer and the merge unit has no VSS column over it. Sign-off's drop analysis
-on the routed derivative decides.
+on the routed derivative decides. On the first full pass (run 031) it gave 1.196% on
+VDD and 0.555% on VSS, with the worst points beside lane 2's weight stack, at 61.48 mW
+on the workload.
 
 Scan
 ----
@@ -1876,8 +1881,10 @@ Testbench time
 
 The bench runs the same 12 runs as release 1.3 on the 8-lane cases. The RTL is about a
 quarter larger, and a column group has eight columns, so a case of the same tokens and
-groups covers 8/5 of the columns. The limit of 40 s for the 12 runs together is measured
-on the derivative (run 029).
+groups covers 8/5 of the columns. The 12 runs took 13.5 s together on the derivative
+(run 029), against the limit of 40 s. In CI on commit ``897b17a`` the same runs took
+9.1 s at five lanes with release 1.2's bench, 12.3 s with release 1.3's, and 14.5 s at
+eight lanes.
 
 
 Protocol models

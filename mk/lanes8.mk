@@ -59,7 +59,7 @@ lanes8-final: lanes8-copy
 # CI builds the derivative through detailed routing beside the 5-lane layout,
 # then runs its early sign-off and its equivalence; make signoff adds its
 # whole sign-off and the own checks.
-LANES8_ROUTE_DRC_REPORT = $(LANES8_RESULTS:results/%=reports/%)/5_route_drc.rpt
+LANES8_ROUTE_DRC_REPORT = $(LANES8_FLOW)/orfs/reports/asap7/xent_shard/base/5_route_drc.rpt
 LANES8_EQUIVALENCE = $(LANES8_MAKE) equivalence-layout EQUIVALENCE_DESIGN=$(LANES8_SRC)/design.json \
 	LAYOUT_NETLIST_DIR=build/ci/lanes8_netlist EQUIVALENCE_ROOT=$(shell readlink -f build)/ci/lanes8_equivalence
 
@@ -77,9 +77,10 @@ step-lanes8-bench: $(SIGNOFF_MEMORY_VIEWS)
 
 step-lanes8-layout: lanes8-copy
 	$(LANES8_MAKE) route
+	@test -f $(LANES8_ROUTE_DRC_REPORT) || { echo "router DRC: no report $(LANES8_ROUTE_DRC_REPORT)"; exit 1; }
 	@count=$$(grep -c '^violation type' $(LANES8_ROUTE_DRC_REPORT) || true); \
 	  echo "router DRC violations: $$count"; \
-	  if [ $$count -ne 0 ] && ! grep -qs '^lanes8_router_drc ' signoff/pending; then exit 1; fi
+	  if [ "$$count" -ne 0 ] && ! grep -qs '^lanes8_router_drc ' signoff/pending; then exit 1; fi
 
 step-lanes8-layout-final: lanes8-copy
 	$(LANES8_MAKE) final

@@ -26,3 +26,6 @@ run,configuration,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_
 025-release-1.2,xent_shard,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26543,fresh clone of 7955e72: make signoff 10 of 10 steps; record equal to full13 and final DEF identical to run 024; make handoff 13 checks; signoff --release passes (29)
 026-padding-eco,xent_shard-eco,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,7df7955 and 043dbff: padding tokens as an ECO on release 1.2's routing; 27 cells added 0 moved 0 removed; 66 nets rerouted; equivalence checker: equal to the patched RTL; 43.854 mW; full14 and full15 --record pass
 027-release-1.3,xent_shard and xent_shard-eco,signoff,5,49.1,0,+7.6 ps at FF (sign-off); 0 violations,51,0,26546,fresh clone of e9a6a18: make signoff 18 of 18 steps (release 1.2 and the ECO); both records equal to full14 and full15 and both final DEFs identical to run 026; make handoff 13 checks on the ECO; signoff --release passes for both (29 and 30)
+029-lanes8-bench,xent_shard-lanes8,bench,8,,,,,,,"12 runs pass in 13.5 s; 4.00 MACs a cycle, merge latency 37; coverage 99.2% and 98.6%; mutants 30 of 30 and 20 of 20"
+030-lanes8-floorplan,xent_shard-lanes8,global route,8,-51.2,,,357,,,"four floorplan trials; placed WNS of trial D at SS; 378 tracks with the 5-lane pins, 4440 and 1679 with a merge unit region, 357 with the link pins east of the lane band"
+031-lanes8-first-pass,xent_shard-lanes8,signoff,8,55.1,0,+6.9 ps at FF (sign-off); 0 violations,357,0,17220,"897b17a inputs, 7 threads; 28 checks passed, record open; 61.48 mW; IR 1.196% and 0.555%; clock 355.7 ps and 36.5 ps at SS; chains of 1086 flops over the 1000 target"
