@@ -224,6 +224,13 @@ Each of these is within its limit.
   equal data, and it puts no rule on the lane's inputs. The same target must find bit
   0 held at 1 different, and fails when a case is undecided. The sign-off's own mutant
   check does not read this proof and still lists 104 as a survivor.
+- That proof no longer runs. Since release 1.1's clock gating the lane instantiates
+  ``clock_gate``, which the proof's file list (``LANE_RTL`` in ``mk/lane.mk``) leaves
+  out, so ``make mutant-proof-lane`` now ends UNDECIDED on the committed sources and on
+  the derivative's copy (run 029). A trial with the gate replaced by a wire was
+  equivalent, but that proves the lane with its gates open, not the gated lane. Mutant
+  104 therefore stands as a survivor of release 1.3's control draw without a proof. The
+  derivative's draw does not hold it.
 - Release 1.0's draw also held a survivor in the statistics unit's label offset (bit 4
   stuck at 0), shown by a reading of the RTL to reach no port. The gated RTL's draw
   does not hold it, and the reading was not turned into a proof.
