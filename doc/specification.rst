@@ -1722,7 +1722,7 @@ derivative without change:
      - 176.94 to 226.38
      - two 256x128, each with its 8 um pin channel on its west
    * - Merge region and logit buffer
-     - 226.38 to 275.52
+     - 226.38 to 276.49
      - merge unit in the north-east, logit buffer in the south-east corner
 
 The data flow at eight lanes gives five concerns:
