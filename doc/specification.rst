@@ -1733,10 +1733,11 @@ The data flow at eight lanes gives five concerns:
   column is only 37% full, because the core is 22 um taller than the 5-lane core and a
   lane is no larger. At the placer's 56% the east units need about 12,550 um2, so part
   of them is placed in the lane band. With the link pins along the whole north edge,
-  the merge unit's port registers were drawn into the stacks' pin channels and its
-  log2 was spread along the band's south edge (run 030). Holding the merge unit in the
-  north-east by a region moved the statistics unit into the band instead and raised the
-  overflow fourfold, so no region is used.
+  the merge unit's port registers were drawn into the stacks' pin channels (run 030).
+  With the link pins east of the band they stay in the north-east, but one CORDIC unit
+  of the merge unit (the log2, 6,627 cells) is still spread along the band's south
+  edge. Holding the merge unit in the north-east by a region moved the statistics unit
+  into the band instead and raised the overflow fourfold, so no region is used.
 * Result wires. All 256 bits of the logit buffer's word are used, 32 from each lane. The
   buffer stays in the south-east corner with its pins on its west edge, facing the lanes,
   and the wires run east under the stacks, where the band is 95 um high (73 um in the
