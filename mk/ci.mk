@@ -13,7 +13,7 @@ CI_PLACED_DEF = $(FLOW_DIR)/3_place.def
 
 # The 5-lane layout and the 8-lane derivative's are built side by side
 # (step-layouts in mk/lanes8.mk).
-CI_STEPS = model arith bench gate-compare layouts early floorplan equivalence eco-bench eco-layout eco-equivalence \
+CI_STEPS = model arith lane bench gate-compare layouts early floorplan equivalence eco-bench eco-layout eco-equivalence \
 	lanes8-bench lanes8-early lanes8-equivalence
 SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop equivalence-final idle-power gate-compare \
 	mutant-proofs eco-bench eco-layout eco-signoff eco-layout-checks eco-scan-shift eco-xprop eco-equivalence eco-idle-power \
@@ -55,6 +55,9 @@ step-model:
 
 step-arith:
 	$(MAKE) --no-print-directory arith-test
+
+step-lane:
+	$(MAKE) --no-print-directory lane-test
 
 # MEMORY VIEWS FOR SIGN-OFF
 # The requirements give each memory's power for the drop analysis, and sign-off

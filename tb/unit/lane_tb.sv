@@ -10,6 +10,7 @@ module lane_tb;
   // CLOCK AND DUT
   logic clk = 1'b0;
   logic reset;
+  logic scan_en = 1'b0;  // functional cases only
 
   always #0.476 clk = ~clk;
 
