@@ -87,9 +87,43 @@ def edge_of(shape, width, height):
     return edges
 
 
-def check_lef(args):
-    ports = rtl_ports(args.rtl)
-    width, height, pins = read_lef(args.lef)
+# LANE BAND
+# The band ends at the east side of the easternmost weight bank, as in
+# flow/lanes8/pins.tcl, which holds the link pins 1 um beyond it.
+BANK_MACRO = "fakeram_256x64"
+LINK_PINS = "link_*"
+
+
+def lane_band_east(def_path, bank_lef):
+    """East edge of the lane band (um from the die's west edge) in a placed layout."""
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(bank_lef).read())
+    if not size:
+        sys.exit(f"lane band: no SIZE in {bank_lef}")
+    bank_width, bank_height = float(size.group(1)), float(size.group(2))
+    dbu = die_west = None
+    east = []
+    with open(def_path) as layout:
+        for line in layout:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                dbu = int(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                die_west = int(line.split()[2])
+            elif f" {BANK_MACRO} " in line:
+                place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+                if not place:
+                    sys.exit(f"lane band: unparsed bank in {def_path}: {line.strip()}")
+                across = bank_width if place.group(3) in ("N", "S", "FN", "FS") else bank_height
+                east.append((int(place.group(1)), across))
+            elif line.startswith("END COMPONENTS"):
+                break
+    if dbu is None or die_west is None or not east:
+        sys.exit(f"lane band: no units, die area or {BANK_MACRO} banks in {def_path}")
+    return max((x - die_west) / dbu + across for x, across in east), len(east)
+
+
+def lef_faults(lef_path, rtl_path, band=None):
+    ports = rtl_ports(rtl_path)
+    width, height, pins = read_lef(lef_path)
     faults = []
     signals = {name: pin for name, pin in pins.items() if name not in SUPPLIES}
     for name in sorted(set(ports) - set(signals)):
@@ -133,8 +167,60 @@ def check_lef(args):
         if order != sorted(order) and order != sorted(order, reverse=True):
             faults.append(f"{bus}: bits out of order along the edge")
 
-    report("LEF", args.lef, faults, f"{len(signals)} signal pins and {len(SUPPLIES)} supplies "
-           f"on a {width} x {height} um outline")
+    summary = f"{len(signals)} signal pins and {len(SUPPLIES)} supplies on a {width} x {height} um outline"
+    if band is not None:
+        band_east, banks = band
+        links = {name: pin for name, pin in signals.items() if fnmatch.fnmatchcase(name, LINK_PINS)}
+        if not links:
+            faults.append(f"no {LINK_PINS} pins to hold east of the lane band")
+        west_edges = []
+        for name, pin in sorted(links.items()):
+            for shape in pin["shapes"]:
+                west_edges.append(shape[1])
+                if shape[1] <= band_east:
+                    faults.append(f"{name}: west edge at {shape[1]} um, not east of the lane band ({band_east:.3f} um)")
+        if west_edges:
+            summary += (f", {len(links)} link pins from {min(west_edges)} um, east of the lane band's "
+                        f"{band_east:.3f} um ({banks} weight banks)")
+    return faults, summary
+
+
+def lane_band(args):
+    if (args.lane_band is None) != (args.bank_lef is None):
+        sys.exit("--lane-band and --bank-lef go together")
+    return lane_band_east(args.lane_band, args.bank_lef) if args.lane_band else None
+
+
+def check_lef(args):
+    faults, summary = lef_faults(args.lef, args.rtl, lane_band(args))
+    report("LEF", args.lef, faults, summary)
+
+
+# A copy of the LEF with one link pin moved west into the lane band must fail
+# on that pin alone, so that the band rule is seen to bite.
+def check_lef_band_test(args):
+    band = lane_band(args)
+    if band is None:
+        sys.exit("LEF band test: needs --lane-band and --bank-lef")
+    text = open(args.lef).read()
+    pin = re.search(rf"\n\s*PIN {re.escape(args.pin)}\n.*?RECT\s+([\d.]+) \S+ ([\d.]+)", text, re.S)
+    if not pin:
+        sys.exit(f"LEF band test: no pin {args.pin} in {args.lef}")
+    shift = float(pin.group(1)) - (band[0] - args.inside)
+    west, east = (f"{float(pin.group(index)) - shift:.3f}" for index in (1, 2))
+    start, end = pin.span(1)[0], pin.span(2)[1]
+    moved = text[:start] + west + text[pin.span(1)[1]:pin.span(2)[0]] + east + text[end:]
+    with open(args.out, "w") as copy:
+        copy.write(moved)
+    faults, _ = lef_faults(args.out, args.rtl, band)
+    for fault in faults:
+        print(f"LEF {args.out}: {fault}")
+    band_faults = [fault for fault in faults if "lane band" in fault]
+    caught = len(band_faults) == 1 and band_faults[0].startswith(f"{args.pin}:")
+    print(f"LEF band test: {args.pin} moved to {west} um, {len(faults)} faults, "
+          f"{'pass, the check fails on it' if caught else 'FAIL, the band rule did not catch it'}")
+    if not caught:
+        sys.exit(1)
 
 
 # LIBERTY
@@ -314,11 +400,21 @@ def report(kind, path, faults, summary):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--lane-band", metavar="DEF", help="layout whose weight banks end the lane band; "
+                        "the LEF's link pins must stand east of it")
+    parser.add_argument("--bank-lef", help="LEF of the weight bank macro, for its width")
     views = parser.add_subparsers(dest="view", required=True)
     lef = views.add_parser("lef")
     lef.add_argument("lef")
     lef.add_argument("--rtl", required=True)
     lef.set_defaults(check=check_lef)
+    band_test = views.add_parser("lef-band-test", help="moves one link pin into the lane band and expects a fault")
+    band_test.add_argument("lef")
+    band_test.add_argument("--rtl", required=True)
+    band_test.add_argument("--out", required=True, help="the edited copy")
+    band_test.add_argument("--pin", default="link_tx_data[0]")
+    band_test.add_argument("--inside", type=float, default=10.0, help="um west of the band's east edge")
+    band_test.set_defaults(check=check_lef_band_test)
     liberty = views.add_parser("liberty")
     liberty.add_argument("liberty")
     liberty.add_argument("--rtl", required=True)
