@@ -37,3 +37,19 @@ idle-power: $(SIGNOFF_MEMORY_VIEWS)
 	fi
 
 .PHONY: idle-power
+
+# PER-BRANCH SPLIT
+# The 5-lane idle power by clock branch, scaled to eight lanes, for the table of
+# the derivative's limit in the specification. It reads the 5-lane step's
+# report and runs the same power session again to list every clock buffer.
+# IDLE_POWER_SPLIT_UPDATE=1 writes the table into the specification.
+IDLE_POWER_SPLIT_DIR ?= $(IDLE_POWER_DIR)/split
+IDLE_POWER_SPLIT_UPDATE ?=
+
+idle-power-split:
+	$(MAKE) --no-print-directory step-idle-power
+	python3 scripts/idle_power_split.py --report $(IDLE_POWER_DIR)/report.txt --def $(IDLE_POWER_DEF) \
+	  --spef $(IDLE_POWER_SPEF) --gates $(IDLE_POWER_DIR)/gates.txt --out $(IDLE_POWER_SPLIT_DIR) \
+	  --threads $(IDLE_POWER_THREADS) --spec doc/specification.rst $(if $(IDLE_POWER_SPLIT_UPDATE),--update)
+
+.PHONY: idle-power-split

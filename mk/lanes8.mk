@@ -131,7 +131,7 @@ step-lanes8-xprop: lanes8-copy
 	  XPROP_NETLIST=$(LANES8_FLOW)/synth.v XPROP_DIR=$(CI_DIR)/lanes8_xprop
 
 # The 5-lane block's limit scaled to eight lanes
-LANES8_IDLE_POWER_LIMIT_MW = 1.23
+LANES8_IDLE_POWER_LIMIT_MW = 1.229
 
 step-lanes8-idle-power: lanes8-copy
 	$(MAKE) --no-print-directory idle-power IDLE_POWER_SOURCE=$(LANES8_SRC) IDLE_POWER_RTL="$(LANES8_RTL_FILES)" \
