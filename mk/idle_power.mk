@@ -32,7 +32,7 @@ idle-power: $(SIGNOFF_MEMORY_VIEWS)
 	@if [ "$(IDLE_POWER_CLOCKS)" = idle ]; then \
 	  sed -n 's/^IDLE LOGIC POWER \([0-9.]*\) mW.*/\1/p' $(IDLE_POWER_DIR)/power.log | \
 	  awk -v limit=$(IDLE_POWER_LIMIT_MW) 'NR == 1 { found = 1; verdict = ($$1 <= limit) ? "pass" : "FAIL"; \
-	    printf "idle power: %.3f mW (limit %.2f mW) %s\n", $$1, limit, verdict; exit verdict != "pass" } \
+	    printf "idle power: %.3f mW (limit %s mW) %s\n", $$1, limit, verdict; exit verdict != "pass" } \
 	    END { if (!found) { print "idle power: no figure in the log"; exit 1 } }'; \
 	fi
 
