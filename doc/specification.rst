@@ -1966,9 +1966,104 @@ estimate's 1,047.9 uW, and the registers leak 60.8 uW as estimated. The other lo
 three times as many SLVT cells as the 5-lane block's (24,910 against 8,331 in the final
 DEFs), which the cell count does not see.
 
-On the closed layout (run 035) it gives 1.231 mW, still 1 uW above the limit, with
-1,046.1 uW of dynamic power and 185.3 uW of leakage, where 8.3% of the cells are SLVT.
-The limit stands, and the miss is open.
+On the closed layout (run 035) it gives 1.231 mW, 1 uW above the limit as then derived
+(1.23 mW), with 1,046.1 uW of dynamic power and 185.3 uW of leakage, where 8.3% of the
+cells are SLVT. After the leakage recovery below (run 038) it gives 1.190 mW, with the
+same dynamic power and 144.1 uW of leakage.
+
+Leakage recovery
+----------------
+
+Timing repair at the tree stage and at global route takes SLVT cells where LVT ones
+miss, and the cells stay SLVT once routed, although many of their paths then have slack
+to spare. Run 034's routed layout has 9,673 SLVT cells among 117,234 logic cells. At TT
+an SLVT cell leaks about ten times as much as its LVT twin (INVx1: 5,064 pW against
+486 pW in the kit's Liberty), so these cells carry most of the leakage above the estimate.
+
+A stage between the route ECO and the finishing stage (``flow/leakage_recovery.tcl``,
+``make lanes8-leakage``) gives each SLVT cell back its LVT twin wherever setup allows.
+The two cells of each ASAP7 pair have the same size, pins and routing blockages, and
+differ only in their threshold-voltage implant layers. The swap therefore needs no new
+routing and moves no cell. The stage stops if the pins of any pair that it uses differ.
+It starts each time from the route stage's own database (``5_3_fillcell.odb``) and writes
+``5_4_leakage.odb``, which the finishing stage reads as ``5_route.odb``.
+
+Slack is read as the route ECO reads it (`Hold repair`_). The routed layout is extracted
+with sign-off's rules and cut resistances, and timed at the slow and fast corners with
+the flow's SDC, in which ``scan_en`` is free. On run 034's layout this view read setup
+46.6 ps at SS where sign-off read 49.0 ps, and hold 6.8 ps at FF as sign-off did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cells left alone
+     - Reason
+   * - cells with a pin in a clock network (tree buffers and inverters, clock gates,
+       registers)
+     - the tree's insertion delay and skew must stay as routed; the tree is built from
+       LVT cells, and run 034 has no SLVT cell in it
+   * - fill, tap and decap cells
+     - they hold no logic and have no Liberty view, so no analysis counts their leakage
+   * - cells whose swap takes any setup path under 35 ps at SS
+     - sign-off must keep 30 ps at SS
+   * - drivers of a slew or load violation that the swap brings
+     - sign-off checks the Liberty limits
+
+Each swap must leave every setup path at least 35 ps at SS on the view above
+(``LEAKAGE_SETUP_KEEP``). That is 5 ps over the 30 ps that sign-off must keep, which covers
+the 2.4 ps by which the view read below sign-off on run 034. Hold can only gain from
+slower cells, except where an LVT input loads its driver less. The stage fails if hold at
+FF reads more than 0.5 ps worse than before, if a slew or load check fails that passed
+before, or if a swapped cell moved.
+
+Cells are swapped in tiers of slack (200, 120, 80, 60, 45 and 35 ps), so that those with
+most slack go first, and each tier is timed after the one before. A path that falls under
+35 ps takes back the tier's cells on it. ``scripts/swap_check`` then compares the routed
+DEF with the swapped one line by line (``make step-lanes8-layout-checks``): only masters
+may differ, each from an SLVT cell to its LVT twin. The swapped netlist is proved equal to
+the RTL as the routed one was (``make step-lanes8-equivalence-final``).
+
+On run 034's layout the stage swapped 6,039 of the 9,673 SLVT cells, and no path was left
+under 35 ps (run 038):
+
+.. code-block:: text
+
+   before: setup WNS 46.6 ps, hold WHS 6.8 ps, 0 slew and load violations
+   tier 200 ps: 600 swapped, 0 taken back, WNS 46.6 ps
+   tier 120 ps: 2035 swapped, 152 taken back, WNS 40.0 ps
+   tier 80 ps: 6236 swapped, 3213 taken back, WNS 35.1 ps
+   tier 60 ps: 3429 swapped, 2995 taken back, WNS 35.1 ps
+   tier 45 ps: 3494 swapped, 3409 taken back, WNS 35.1 ps
+   tier 35 ps: 3648 swapped, 3634 taken back, WNS 35.1 ps
+   after: setup WNS 35.1 ps, hold WHS 6.8 ps, 0 slew and load violations
+   swapped 6039 of 9673 SLVT cells, SLVT 3634 (3.1%), moved 0
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 035, routed
+     - Run 038, swapped
+   * - SLVT cells (share of logic cells)
+     - 9,673 (8.3%)
+     - 3,634 (3.1%)
+   * - setup at SS, sign-off
+     - +49.0 ps
+     - +35.7 ps
+   * - hold at FF, sign-off
+     - +6.8 ps
+     - +6.8 ps
+   * - ``clk`` insertion and skew at SS, TT, FF
+     - 355.2 / 258.4 / 204.8 ps, 36.7 / 30.7 / 27.9 ps
+     - the same
+   * - idle logic power at TT (leakage)
+     - 1.231 mW (185.3 uW)
+     - 1.190 mW (144.1 uW)
+   * - power on the workload at TT, sign-off
+     - 61.19 mW
+     - 61.03 mW
 
 Power grid and IR drop
 ----------------------

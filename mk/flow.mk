@@ -28,13 +28,18 @@ PLACE_INPUTS = flow/bitslice.tcl flow/place.tcl
 CTS_INPUTS = flow/cts.tcl flow/cts_repair.tcl flow/clock_balance.tcl flow/hold_margin.tcl
 ROUTE_INPUTS = flow/route_eco.tcl flow/hold_margin.tcl flow/extract_rc.tcl flow/cut_resistance.tcl
 FINAL_INPUTS = flow/final_rc.tcl
+# A configuration may swap cells between routing and the finishing stage
+LEAKAGE_TCL ?=
+LEAKAGE_INPUTS = $(LEAKAGE_TCL) flow/extract_rc.tcl flow/cut_resistance.tcl
+FINAL_AFTER = $(if $(LEAKAGE_TCL),leakage,route)
 
-.PHONY: synth floorplan place cts route final FORCE
+.PHONY: synth floorplan place cts route leakage final FORCE
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.def
 place: $(FLOW_DIR)/3_place.def
 cts: $(FLOW_DIR)/4_cts.def
 route: $(FLOW_DIR)/5_route.def
+leakage: $(FLOW_DIR)/5_4_leakage.def
 final: $(FLOW_DIR)/final.def
 
 $(FLOW_DIR)/synth.key: FORCE
@@ -47,8 +52,10 @@ $(FLOW_DIR)/cts.key: $(FLOW_DIR)/place.key FORCE
 	$(call stage_key,cts,$(FLOW_DIR)/place.key $(CTS_INPUTS),,$(call config_section,CLOCK TREE))
 $(FLOW_DIR)/route.key: $(FLOW_DIR)/cts.key FORCE
 	$(call stage_key,route,$(FLOW_DIR)/cts.key $(ROUTE_INPUTS),,$(call config_section,ROUTING))
-$(FLOW_DIR)/final.key: $(FLOW_DIR)/route.key FORCE
-	$(call stage_key,final,$(FLOW_DIR)/route.key $(FINAL_INPUTS))
+$(FLOW_DIR)/leakage.key: $(FLOW_DIR)/route.key FORCE
+	$(call stage_key,leakage,$(FLOW_DIR)/route.key $(LEAKAGE_INPUTS),,$(call config_section,LEAKAGE RECOVERY))
+$(FLOW_DIR)/final.key: $(FLOW_DIR)/$(FINAL_AFTER).key FORCE
+	$(call stage_key,final,$(FLOW_DIR)/$(FINAL_AFTER).key $(FINAL_INPUTS))
 
 # SYNTHESIS
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.key
@@ -78,7 +85,18 @@ $(FLOW_DIR)/5_route.def: $(FLOW_DIR)/route.key $(FLOW_DIR)/4_cts.def
 	$(LAYOUT_MAKE) do-route
 	$(call write_stage_def,5_route,$@)
 
-$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds &: $(FLOW_DIR)/final.key $(FLOW_DIR)/5_route.def
+# The swap starts from the route stage's own database each time, and the
+# finishing stage reads 5_route.odb, so the swapped design goes there.
+$(FLOW_DIR)/5_4_leakage.def: $(FLOW_DIR)/leakage.key $(FLOW_DIR)/5_route.def
+	rm -f $(STAGE_RESULTS)/5_4_leakage.odb
+	$(LAYOUT_MAKE) run RUN_SCRIPT=$(abspath $(LEAKAGE_TCL)) RUN_LOG_NAME_STEM=5_4_leakage > $(FLOW_DIR)/leakage.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/leakage.log; exit 1; }
+	test -f $(STAGE_RESULTS)/5_4_leakage.odb
+	grep -v '^swap ' $(FLOW_DIR)/orfs/reports/asap7/xent_shard/base/5_4_leakage.rpt
+	cp $(STAGE_RESULTS)/5_4_leakage.odb $(STAGE_RESULTS)/5_route.odb
+	$(call write_stage_def,5_4_leakage,$@)
+
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds &: $(FLOW_DIR)/final.key $(FLOW_DIR)/$(if $(LEAKAGE_TCL),5_4_leakage,5_route).def
 	$(LAYOUT_MAKE) do-finish do-gds
 	cp $(STAGE_RESULTS)/6_final.gds $(FLOW_DIR)/final.gds
 	$(call write_stage_def,6_final,$@)

@@ -17,7 +17,7 @@ LANES8_RESULTS = $(LANES8_FLOW)/orfs/results/asap7/xent_shard/base
 LANES8_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
 	sed 's#[^ ]*#$(LANES8_SRC)/&#g')
 
-.PHONY: lanes8-copy lanes8-synth lanes8-floorplan lanes8-place lanes8-cts lanes8-route lanes8-final
+.PHONY: lanes8-copy lanes8-synth lanes8-floorplan lanes8-place lanes8-cts lanes8-route lanes8-leakage lanes8-final
 
 # THE COPY
 $(LANES8_DIR)/src.key: FORCE
@@ -35,7 +35,8 @@ lanes8-copy: $(LANES8_SRC)/design.json
 # repeatable at that count.
 LANES8_THREADS = 7
 LANES8_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LANES8_FLOW) FLOW_CONFIG=$(LANES8_FLOW_CONFIG) \
-	RTL_DIR=$(LANES8_SRC)/rtl FLOW_OWN_INPUTS="$(LANES8_FLOW_INPUTS)" FLOW_THREADS=$(LANES8_THREADS)
+	RTL_DIR=$(LANES8_SRC)/rtl FLOW_OWN_INPUTS="$(LANES8_FLOW_INPUTS)" FLOW_THREADS=$(LANES8_THREADS) \
+	LEAKAGE_TCL=flow/leakage_recovery.tcl
 
 lanes8-synth: lanes8-copy
 	$(LANES8_MAKE) synth
@@ -51,6 +52,9 @@ lanes8-cts: lanes8-copy
 
 lanes8-route: lanes8-copy
 	$(LANES8_MAKE) route
+
+lanes8-leakage: lanes8-copy
+	$(LANES8_MAKE) leakage
 
 lanes8-final: lanes8-copy
 	$(LANES8_MAKE) final
@@ -113,12 +117,25 @@ step-lanes8-floorplan:
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit scripts/check_floorplan.tcl || status=1; \
 	exit $$status
 
+# The swap may change cell masters only, so the routed and the swapped DEF are
+# compared line by line, and the tree is measured on the swapped one.
 step-lanes8-layout-checks:
 	status=0; \
 	scripts/slvt_share $(LANES8_FLOW)/final.def || status=1; \
 	scripts/bitslice_share $(LANES8_FLOW)/final.def $(LANES8_RESULTS)/bitslice_sites.tsv || status=1; \
-	CLOCK_TREE_OUT=$(LANES8_DIR)/clock_tree scripts/clock_tree_report $(LANES8_FLOW)/5_route.def || status=1; \
+	scripts/swap_check $(LANES8_FLOW)/5_route.def $(LANES8_FLOW)/5_4_leakage.def || status=1; \
+	CLOCK_TREE_OUT=$(LANES8_DIR)/clock_tree scripts/clock_tree_report $(LANES8_FLOW)/5_4_leakage.def || status=1; \
 	exit $$status
+
+# The swap check must fail on a swapped DEF with one logic cell moved by a site.
+lanes8-swap-check-test:
+	awk '!done && /_ASAP7_75t_L \+ PLACED \( / && !/FILLER|DECAP|TAPCELL/ { \
+	  match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
+	  $$0 = substr($$0, 1, RSTART + 8) (x + 54) substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
+	  $(LANES8_FLOW)/5_4_leakage.def > $(LANES8_DIR)/swap_moved.def
+	diff $(LANES8_FLOW)/5_4_leakage.def $(LANES8_DIR)/swap_moved.def | head -4 || true
+	! scripts/swap_check $(LANES8_FLOW)/5_route.def $(LANES8_DIR)/swap_moved.def
+	rm $(LANES8_DIR)/swap_moved.def
 
 step-lanes8-scan-shift: lanes8-copy
 	$(LANES8_MAKE) build/ci/lanes8_netlist/6_final.v LAYOUT_NETLIST_DIR=build/ci/lanes8_netlist
@@ -139,7 +156,7 @@ step-lanes8-idle-power: lanes8-copy
 	  IDLE_POWER_SPEF=build/signoff/xent_shard-lanes8/parasitics/TT.spef IDLE_POWER_DIR=$(LANES8_DIR)/idle_power \
 	  IDLE_POWER_LIMIT_MW=$(LANES8_IDLE_POWER_LIMIT_MW)
 
-.PHONY: step-layouts step-lanes8-bench step-lanes8-layout step-lanes8-layout-final step-lanes8-early \
+.PHONY: lanes8-swap-check-test step-layouts step-lanes8-bench step-lanes8-layout step-lanes8-layout-final step-lanes8-early \
 	step-lanes8-equivalence step-lanes8-equivalence-final step-lanes8-signoff step-lanes8-floorplan \
 	step-lanes8-layout-checks step-lanes8-scan-shift step-lanes8-xprop step-lanes8-idle-power
 

@@ -70,3 +70,9 @@ export MAX_ROUTING_LAYER = M7
 export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/flow/route_eco.tcl
 export SKIP_REPORT_METRICS = 0
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_rc.tcl
+
+# LEAKAGE RECOVERY
+# SLVT cells go back to LVT where setup at the slow corner keeps this much on
+# sign-off's extraction, 5 ps above the 30 ps that sign-off must keep.
+export LEAKAGE_SETUP_KEEP = 35
+export LEAKAGE_SLACK_TIERS = 200 120 80 60 45 35
