@@ -39,8 +39,8 @@ xent_shard-lanes8,exceptions,14
 xent_shard-lanes8,hold_slack_ns,0.006821
 xent_shard-lanes8,max_delays_ns,0.952
 xent_shard-lanes8,period_ns,0.952
-xent_shard-lanes8,power_mw,61.1876
-xent_shard-lanes8,setup_slack_ns,0.049038
+xent_shard-lanes8,power_mw,61.0318
+xent_shard-lanes8,setup_slack_ns,0.035676
 xent_shard-lanes8,synth_cells,103640
 xent_shard-lanes8,timed_endpoints,86622
 xent_shard-lanes8,wire_length_um,1.01482e+06
