@@ -1797,6 +1797,14 @@ Two moves of the macro were planned and reviewed before any script, and neither 
   core's first row, and it moves more of the read bus, not less, into the accumulators'
   rows. The read bus would also cross the statistics unit's rows under its banks.
 
+A third change was built and judged the same way, and not kept (run 037). Of the lanes'
+55 tracks, 34 lie along bit-slice slot 7, where the fold puts the accumulator's 128-bit
+prefetch register beside the 132-bit aligned sum (260 registers in 348 rows, against at
+most 163 in any other slot). With the prefetch register moved to the 26-bit round
+register's slot, the lanes' share fell to 25 tracks, but the total was 114, within the
+scatter below, and the placed WNS was worse (-71.5 ps). With the held rows 0.12 um lower
+it gave 124.
+
 The 139 tracks left lie in the lanes' accumulators and align-and-sum stages (55),
 on the merge unit's nets (30), where its exp2 and log2 fill free rows of the band and the
 weight stacks' pin channels, on top-level nets (28) and in the statistics unit (25),
