@@ -2,14 +2,43 @@
 Release history
 ===============
 
-xent_shard has had five releases. Release 1.0 is the first, release 1.1 added the
+xent_shard has had six releases. Release 1.0 is the first, release 1.1 added the
 clock gating, release 1.2 balanced the gated clock tree on extracted wires, release 1.3
-added padding tokens as an ECO on release 1.2's routed layout, and release 1.4 adds the
-8-lane derivative beside them. Each release is one
+added padding tokens as an ECO on release 1.2's routed layout, release 1.4 added the
+8-lane derivative beside them, and release 1.5 recovers the derivative's leakage on its
+routed layout. Each release is one
 commit, and its record in ``runs/`` gives the release run on a fresh clone of it.
 
 Releases
 ========
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``31afcb4``. It keeps releases 1.2 and 1.3 and the derivative's
+placement and routing of release 1.4 as they were, and closes the derivative's idle power
+(runs 037 and 038):
+
+- A leakage recovery stage on the derivative's routed database swaps SLVT cells to their
+  LVT twins wherever setup at SS keeps 35 ps on sign-off's extraction
+  (``flow/leakage_recovery.tcl``; specification, Leakage recovery). It swapped 6,039 of
+  9,673 SLVT cells, the share fell from 8.3% to 3.1%, no cell moved and no wire was routed
+  again (``scripts/swap_check``). Setup at SS is +35.7 ps, hold at FF +6.8 ps, the clock
+  tree is unchanged, and power on the workload is 61.03 mW against 61.19 mW.
+- Idle logic power is 1.190 mW against the derivative's limit, which the rebuilt split
+  lowers from 1.23 to 1.229 mW (``scripts/idle_power_split.py``, ``make
+  idle-power-split``). The ``lanes8_idle_power`` row left ``signoff/pending``.
+- A third attempt at the derivative's overflow moved the accumulator's prefetch register
+  off the aligned sum's bit-slice slot. It gave 114 tracks against run 034's 139, within
+  the scatter of about 30, and a worse placed WNS, so run 034's placement stays.
+- ``make lane-test`` passes again and runs in CI, and the derivative's hand-off check
+  holds the link pins east of the lane band.
+
+In the release run on a fresh clone (``runs/039-release-1.5.rst``), ``make signoff
+SIGNOFF_FLAGS=--release`` ran in 157 minutes. All three sign-offs ended in SIGNOFF PASS
+with the release bars, each ``record`` equal to ``runs/signoff.csv``, and all three final
+DEFs were byte for byte those of the recorded runs. All 30 steps passed, so the derivative
+is signed off, with its overflow row open as the 5-lane layouts' is.
 
 Release 1.4
 -----------
@@ -193,17 +222,14 @@ figures of the list above and of the targets table in the README.
 Open
 ----
 
-Three rows of ``signoff/pending`` stay open. The derivative is not signed off, because
-two of them are its own:
+Two rows of ``signoff/pending`` stay open, one for each layout. Neither is a check that
+fails, and detailed routing ends with no violation in both.
 
-- ``lanes8_idle_power``: 1.231 mW of idle logic power against the 1.23 mW derived for
-  the derivative before its run. The excess is leakage of the SLVT cells that timing
-  repair put in. A swap back to LVT on the routed layout where slack allows would need
-  no new routing.
 - ``lanes8_global_route_overflow``: 139 tracks on 125 edges (run 034), 55 in the lanes'
-  accumulators and align-and-sum stages, 30 on the merge unit's nets, 28 top level and
-  25 in the statistics unit. Detailed routing ends with no violation. Two placements that
-  differ by 0.12 um in the held rows gave 139 and 172 tracks.
+  accumulators and align-and-sum stages (34 of them along bit-slice slot 7), 30 on the
+  merge unit's nets, 28 top level and 25 in the statistics unit. Three attempts were
+  built (runs 033, 034 and 037), and the third was not kept. Two placements that differ
+  by 0.12 um in the held rows gave 139 and 172 tracks.
 - ``global_route_overflow``, the 5-lane layouts' row, below.
 
 - Global routing ends with 51 tracks of overflow against the router's adjusted
@@ -222,18 +248,20 @@ Known weaknesses
 
 Each of these is within its limit.
 
-- ``make lane-test`` fails on the committed unit testbench, which has had no ``scan_en``
-  since release 1.1 added it to the lane. A copy that holds ``scan_en`` at 0 passes the
-  committed cases and one seed. The testbench was not changed.
 - The mutant proof models each clock gate from the cell's Liberty pins, as a register
   that keeps its value unless the enable or ``scan_en`` is high, not as the cell's latch.
   It rests on the enables settling before the edge, which timing sign-off covers.
-- The per-branch split of the 5-lane idle power behind the derivative's limit
-  (specification, Idle power at eight lanes) was made with scripts that are not in the
-  repository, so that table can't be rebuilt from it.
+- The per-branch split behind the derivative's idle limit scales each branch of the
+  5-lane block by a stated ratio. Run on the derivative's own layout (run 038's), the
+  same split gives 218.8 uW above the leaves against 157.3 uW estimated, and 71.6 uW on
+  the lane gates' nets against 121.3 uW, though the totals agree within 1% (1,190.2
+  against 1,202.0 uW). The estimate holds for the total, not branch by branch.
+- The leakage recovery's take-back is coarse: a path under the margin takes back every
+  cell of its tier on it. Another order might swap more cells, and none was tried. Fill
+  and decap cells stay SLVT, which no analysis here counts, having no Liberty view.
 - At TT and FF the derivative's worst setup path runs from the logit buffer's read data
-  to lane 1's prefetch register (+88.4 ps at TT, run 035), the path that the strip and
-  the held rows lengthen.
+  to lane 1's prefetch register (+88.4 ps at TT, runs 035 and 038), the path that the
+  strip and the held rows lengthen.
 - The derivative's overflow is sensitive to small changes of the placement (139 and 172
   tracks for held rows 0.12 um apart, run 034), so a figure from one placement says
   little about a nearby one.

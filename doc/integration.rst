@@ -463,11 +463,12 @@ Known weaknesses
 Eight-lane derivative
 =====================
 
-The derivative is the block at ``LANES = 8`` for release 1.4. Its function, top module,
+The derivative is the block at ``LANES = 8``, added in release 1.4. Its function, top module,
 ports, clocks, modes, SDC and port budgets are release 1.3's, so everything above holds
 for it except the layout figures named in this section. It is built from its own copy of
-the sources and its own layout settings (specification, Derivative: eight lanes). It is
-not signed off yet (see Open items below).
+the sources and its own layout settings (specification, Derivative: eight lanes). Since
+release 1.5 it is signed off as the 5-lane block is, with its global-route overflow open
+(see Open items below).
 
 A chip team that places the derivative in place of the 5-lane block changes the outline
 and the pin positions, loads six more memories of the same kinds, analyses the drop on
@@ -482,7 +483,8 @@ Views of the derivative
 and ``final.gds``), and runs the same 13 checks against the derivative's copy of the RTL
 (``build/lanes8/src/rtl/xent_shard.sv``). It brings the derivative's layout up to date
 first, so a new layout rebuilds every view. The SPEF equals sign-off's extraction of the
-same layout apart from its date line.
+same layout apart from its date line. The check on the LEF also holds every link pin east
+of the lane band, whose east edge it takes from the layout's easternmost weight bank.
 
 The slice placement script is the same ``flow/bitslice.tcl``. Its sites file is
 ``bitslice_sites.tsv`` in the derivative's results folder
@@ -593,9 +595,11 @@ longer a pattern (10.86 us against 8.70 us).
 Derivative figures
 ------------------
 
-Every figure below comes from the derivative's closed layout of run 034 (final DEF
-``03cdd38b204c0e89a0a28b873bfa18b2``), its whole sign-off with ``--record`` (run 035), its
-own checks and ``make lanes8-handoff`` on the same build. The 5-lane column repeats the
+Every figure below comes from the derivative's layout of run 034 with the leakage
+recovery of run 038 (final DEF ``da97d97c73433c5a7ba0ec01743c6f1f``), its whole sign-off
+with ``--record`` (run 038), its own checks and ``make lanes8-handoff`` on the same build.
+The recovery swapped 6,039 SLVT cells to LVT in place, so pins, placement and wires are
+run 034's. The 5-lane column repeats the
 figures given above for the ECO's layout. Its pin positions, scan chains and read-back slacks come
 from ``make handoff`` and the own checks of run 032 on that layout. Pin positions are the
 centres along the edge, from the two LEF views.
@@ -611,7 +615,7 @@ centres along the edge, from the two LEF views.
    * - die
      - 246.74 x 164.49 um, 40,587 um2
      - 279.57 x 186.38 um, 52,107 um2
-     - run 035, sign-off
+     - run 038, sign-off
    * - core, at (3.024, 2.160) um
      - 240.62 x 160.11 um
      - 273.46 x 182.25 um
@@ -645,27 +649,27 @@ centres along the edge, from the two LEF views.
        ``VSS``
      - 11 columns from x = 14.8 um, rows at y = 18.2, 68.2, 118.2 and 168.2 um, 24
        ``VDD`` and 20 ``VSS``
-     - run 035, sign-off
+     - run 038, sign-off
    * - nearest ``VSS`` column inside the west and east core edges
      - 33 and 8 um
      - 36 and 37 um
-     - run 035, sign-off
+     - run 038, sign-off
    * - power on the workload at TT, estimate
      - 43.9 mW
-     - 61.19 mW
-     - run 035, sign-off
+     - 61.03 mW
+     - run 038, sign-off
    * - static drop on ``VDD`` and ``VSS``, estimate
      - 1.19% and 0.55%
-     - 0.975% and 0.839%, the worst ``VDD`` point in lane 2's weight stack channel
-     - run 035, sign-off
+     - 0.973% and 0.838%, the worst ``VDD`` point at (53.8, 139.1) um
+     - run 038, sign-off
    * - idle logic power at TT
      - 1.105 mW
-     - 1.231 mW, over its limit of 1.23 mW (open)
-     - run 035, ``make step-lanes8-idle-power``
+     - 1.190 mW, under its limit of 1.229 mW
+     - run 038, ``make step-lanes8-idle-power``
    * - ``clk`` insertion and skew, SS
      - 316.1 and 34.5 ps
      - 355.2 and 36.7 ps
-     - run 035, ``make step-lanes8-layout-checks``
+     - run 038, ``make step-lanes8-layout-checks``
    * - ``clk`` insertion and skew, TT
      - 234.0 and 33.1 ps
      - 258.4 and 30.7 ps
@@ -681,14 +685,14 @@ centres along the edge, from the two LEF views.
    * - mean ``clk`` arrival at the port registers, SS, TT and FF
      - 277, 202 and 159 ps
      - 309, 224 and 176 ps
-     - run 035, sign-off
+     - run 038, sign-off
    * - farthest port register from that mean, SS, TT and FF
      - at most 20 ps
      - 18.2, 13.2 and 11.8 ps, over 578 port registers
-     - run 035, sign-off
+     - run 038, sign-off
    * - worst setup and hold in ``func``, SS
      - +49.1 and +27.3 ps
-     - +50.4 and +16.0 ps
+     - +35.7 and +23.7 ps
      - hand-off read-back
    * - worst setup and hold in ``func``, TT
      - +156.8 and +14.2 ps
@@ -697,10 +701,10 @@ centres along the edge, from the two LEF views.
    * - worst setup and hold in ``func``, FF
      - +212.1 and +7.6 ps
      - +100.1 and +6.8 ps, a scan link in the merge unit
-     - hand-off read-back, run 035
+     - hand-off read-back, run 038
    * - worst setup and hold in ``shift``, SS
      - +488.2 and +27.3 ps
-     - +435.3 and +16.0 ps
+     - +435.3 and +23.7 ps
      - hand-off read-back
    * - ``scan_en`` held on SE pins in the shift SDC
      - 16,599 pins, 52 clock gates left free
@@ -713,7 +717,7 @@ centres along the edge, from the two LEF views.
    * - flops a chain, chains 0 to 18
      - 18 of 870 and one of 866
      - 18 of 1,086 and one of 1,077
-     - run 035, ``make step-lanes8-scan-shift``
+     - run 038, ``make step-lanes8-scan-shift``
    * - flops in chain 19 (``ring_clk``)
      - 73
      - 73
@@ -729,23 +733,20 @@ centres along the edge, from the two LEF views.
    * - slice registers a lane, share within 2 um of their site
      - 1,068, 100%
      - 1,068, 100% in every lane
-     - run 035, ``make step-lanes8-layout-checks``
+     - run 038, ``make step-lanes8-layout-checks``
    * - global routing overflow
      - 51 tracks
-     - 139 tracks on 125 edges (357 in run 031)
+     - 139 tracks on 125 edges (357 in run 031, 114 in the attempt of run 037, not kept)
      - run 034, layout
 
-At SS the worst setup path in ``func`` runs from ``wgt_valid`` into the weight loader,
-and the worst hold path is a scan link. At TT and FF the worst setup path starts at the
+At SS the worst setup path in ``func`` runs from the sequencer's pass number into the
+hidden ingress's column group, and the worst hold path is a scan link. At TT and FF the worst setup path starts at the
 logit buffer's read data and ends in lane 1's prefetch register, so its slack rests on the
 memory's typical model and is an estimate, as above.
 
 Open items
 ----------
 
-* The derivative is not signed off. Every sign-off check passes and its figures are
-  recorded (run 035), but its idle logic power (1.231 mW) misses the 1.23 mW derived for
-  it, and global routing ends with overflow.
 * Global routing ends with overflow (see the table), most of it between the lanes and the
   logit buffer and in the lanes' accumulators. Detailed routing ends with no violation,
   and sign-off's routing and DRC checks pass.
