@@ -49,8 +49,8 @@ module gradient_unit #(
   localparam logic [31:0] MINUS_256 = 32'hC3800000;
 
   // CLOCK GATE
-  // The unit runs only in a gradient pass. The registered grad_ready stays on the free
-  // clock, as a port register.
+  // The unit runs only in a gradient pass, which ends with the transfer of its last
+  // beat, so the port registers never hold a beat while the clock is stopped.
   logic gated_clk;
 
   clock_gate u_clock_gate (
@@ -307,35 +307,24 @@ module gradient_unit #(
   end
 
   // GRADIENT PORT
-  // grad_ready is registered at the port, so each beat is shown for one cycle and the
-  // next cycle learns whether it was taken. A beat not taken is shown again.
-  logic        ready_in;
-  logic        waiting;
-  logic        taken;
-  logic        show;
-  logic [64:0] next_beat;
+  // The port registers hold a beat, with grad_valid high, until the edge at which
+  // grad_ready is high. At that edge they load the FIFO's next beat, or grad_valid
+  // falls when the FIFO is empty, so a beat can be taken at every edge. grad_ready
+  // therefore reaches these registers and the FIFO's read side through the load
+  // select; it is the one port input that does not go straight to a flop.
+  logic load;
 
-  assign taken     = waiting && ready_in;
-  assign fifo_pop  = taken;
-  assign show      = !grad_valid && (taken ? fifo_count > 4'd1 : fifo_count != 4'd0);
-  assign next_beat = taken ? fifo[fifo_read + 3'd1] : fifo[fifo_read];
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      ready_in <= 1'b0;
-    else
-      ready_in <= grad_ready;
-  end
+  assign load     = !grad_valid || grad_ready;
+  assign fifo_pop = load && fifo_count != 4'd0;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       grad_valid <= 1'b0;
-      waiting    <= 1'b0;
       pass_done  <= 1'b0;
     end else begin
-      waiting    <= grad_valid;
-      grad_valid <= show;
-      pass_done  <= taken && grad_last;
+      if (load)
+        grad_valid <= fifo_count != 4'd0;
+      pass_done <= grad_valid && grad_ready && grad_last;
     end
   end
 
@@ -344,13 +333,13 @@ module gradient_unit #(
   always_ff @(posedge gated_clk) begin
     if (reset)
       grad_last <= 1'b0;
-    else if (!grad_valid)
-      grad_last <= show && next_beat[64];
+    else if (load)
+      grad_last <= fifo_count != 4'd0 && fifo[fifo_read][64];
   end
 
   always_ff @(posedge gated_clk) begin
-    if (!grad_valid)
-      grad_data <= next_beat[63:0];
+    if (fifo_pop)
+      grad_data <= fifo[fifo_read][63:0];
   end
 
 endmodule

@@ -28,9 +28,9 @@ module hidden_ingress (
   input  logic        prefetch_busy,
   output logic        prefetch_request,
   output logic [5:0]  prefetch_index,
-  output logic        group_end,
-  output logic [5:0]  group_end_index,
-  output logic        group_end_streamed,
+  output logic        results_due,
+  output logic [5:0]  results_due_index,
+  output logic        results_due_streamed,
   output logic        label_valid,
   output logic [16:0] label_value,
 
@@ -187,7 +187,7 @@ module hidden_ingress (
       pass_input_done <= 1'b0;
       slice_done      <= 1'b0;
       prefetch_request <= 1'b0;
-      group_end       <= 1'b0;
+      results_due     <= 1'b0;
       label_valid     <= 1'b0;
     end else begin
       pass_start      <= issue && !running;
@@ -195,7 +195,7 @@ module hidden_ingress (
       slice_done      <= issue && last_token && last_word && last_group;
       prefetch_request <= issue && token == 2'd0 && word == PREFETCH_WORD &&
                           (last_group ? !last_slice : slice != 8'd0);
-      group_end       <= issue && last_token && last_word;
+      results_due     <= issue && token == 2'd0 && last_word;
       label_valid     <= issue && word == 8'd0 && last_slice;
     end
   end
@@ -203,9 +203,9 @@ module hidden_ingress (
   always_ff @(posedge gated_clk) begin
     if (issue) begin
       prefetch_index       <= last_group ? 6'd0 : group + 6'd1;
-      group_end_index      <= group;
+      results_due_index    <= group;
       slice_done_bank      <= read_bank;
-      group_end_streamed   <= last_slice;
+      results_due_streamed <= last_slice;
       label_value          <= beat_label;
     end
   end

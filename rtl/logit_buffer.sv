@@ -14,9 +14,9 @@ module logit_buffer #(
   input  logic                prefetch_request,
   input  logic [5:0]          prefetch_index,
   output logic                prefetch_busy,
-  input  logic                group_end,
-  input  logic [5:0]          group_end_index,
-  input  logic                group_end_streamed,
+  input  logic                results_due,
+  input  logic [5:0]          results_due_index,
+  input  logic                results_due_streamed,
   input  logic                label_valid,
   input  logic [16:0]         label_value,
   output logic [2:0]          stream_consumed,
@@ -51,44 +51,19 @@ module logit_buffer #(
     .gated_clk   (gated_clk)
   );
 
-  // GROUPS AWAITING RESULTS
-  // Results arrive a fixed pipeline depth after a group's last beat, so two entries cover
-  // the group in flight and the one behind it.
-  logic [1:0] pending_valid;
-  logic [5:0] pending_index    [2];
-  logic       pending_streamed [2];
-  logic       result_last;
-
-  assign result_last = result_valid && result_token == 2'd3;
-
-  always_ff @(posedge gated_clk) begin
-    if (reset) begin
-      pending_valid <= 2'b00;
-    end else begin
-      if (result_last) begin
-        pending_valid[0] <= pending_valid[1] || group_end;
-        pending_valid[1] <= pending_valid[1] && group_end;
-      end else if (group_end) begin
-        pending_valid[0] <= 1'b1;
-        pending_valid[1] <= pending_valid[0];
-      end
-    end
-  end
+  // GROUP OF THE RESULTS
+  // The ingress names a group when token 0 gives its last word, and each token's result
+  // leaves the lanes a fixed pipeline depth after that token's own last word. So the
+  // results of tokens 0 to 3 all come after the group is named, however the stream
+  // pauses, and before the next group is named, at least 1,020 beats after token 3's
+  // last word.
+  logic [5:0] pending_index;
+  logic       pending_streamed;
 
   always_ff @(posedge gated_clk) begin
-    if (result_last) begin
-      pending_index[0]    <= pending_valid[1] ? pending_index[1] : group_end_index;
-      pending_streamed[0] <= pending_valid[1] ? pending_streamed[1] : group_end_streamed;
-      pending_index[1]    <= group_end_index;
-      pending_streamed[1] <= group_end_streamed;
-    end else if (group_end) begin
-      if (pending_valid[0]) begin
-        pending_index[1]    <= group_end_index;
-        pending_streamed[1] <= group_end_streamed;
-      end else begin
-        pending_index[0]    <= group_end_index;
-        pending_streamed[0] <= group_end_streamed;
-      end
+    if (results_due) begin
+      pending_index    <= results_due_index;
+      pending_streamed <= results_due_streamed;
     end
   end
 
@@ -107,9 +82,9 @@ module logit_buffer #(
 
   always_ff @(posedge gated_clk) begin
     if (result_valid) begin
-      write_row      <= {pending_index[0], result_token};
+      write_row      <= {pending_index, result_token};
       write_data     <= 256'(result_values);
-      write_streamed <= pending_streamed[0];
+      write_streamed <= pending_streamed;
     end
   end
 

@@ -100,6 +100,9 @@ module merge_unit #(
   logic        lse_write;
   logic        last_lse_write;
 
+  // The bank write and the LSE pulse of the cycle in which the registered ready shows
+  // the fall were decided a cycle earlier and still happen. If that write is the last
+  // LSE, it completes the exchange, and the abort gives way to it.
   assign abort          = exchange_active && !remote_ready_in;
   assign lse_write      = write_due && write_final;
   assign last_lse_write = lse_write && (lse_count + 9'd1 == token_count);
@@ -127,7 +130,7 @@ module merge_unit #(
           readout_pointer <= '0;
           lse_count       <= '0;
         end
-      end else if (abort) begin
+      end else if (abort && !last_lse_write) begin
         exchange_active        <= 1'b0;
         exchange_aborted_pulse <= 1'b1;
       end else begin

@@ -212,9 +212,9 @@ module xent_shard #(
   logic        prefetch_request;
   logic [5:0]  prefetch_index;
   logic        prefetch_busy;
-  logic        group_end;
-  logic [5:0]  group_end_index;
-  logic        group_end_streamed;
+  logic        results_due;
+  logic [5:0]  results_due_index;
+  logic        results_due_streamed;
   logic        label_valid;
   logic [16:0] label_value;
   logic [2:0]  stream_consumed;
@@ -250,9 +250,9 @@ module xent_shard #(
     .prefetch_busy      (prefetch_busy),
     .prefetch_request   (prefetch_request),
     .prefetch_index     (prefetch_index),
-    .group_end          (group_end),
-    .group_end_index    (group_end_index),
-    .group_end_streamed (group_end_streamed),
+    .results_due          (results_due),
+    .results_due_index    (results_due_index),
+    .results_due_streamed (results_due_streamed),
     .label_valid        (label_valid),
     .label_value        (label_value),
     .bcast_valid        (bcast_valid),
@@ -368,9 +368,9 @@ module xent_shard #(
     .prefetch_request   (prefetch_request),
     .prefetch_index     (prefetch_index),
     .prefetch_busy      (prefetch_busy),
-    .group_end          (group_end),
-    .group_end_index    (group_end_index),
-    .group_end_streamed (group_end_streamed),
+    .results_due          (results_due),
+    .results_due_index    (results_due_index),
+    .results_due_streamed (results_due_streamed),
     .label_valid        (label_valid),
     .label_value        (label_value),
     .stream_consumed    (stream_consumed),
