@@ -140,9 +140,12 @@ the same way and not built either (rows 54 to 61).
      - The held address, direction and data flops carry no reset, and the core loads the
        read data only when it performs an access. The RTL was already built so; the
        specification now says it.
-     - ``make ring-crossing`` (a core reset at each of 131 core cycles of a read, each
-       value the ring side takes checked against the value the core read and against a
-       change in the 2 ring cycles before), bench run ``crossing``
+     - ``make ring-crossing`` in CI and ``make signoff`` (a core reset at each of 131
+       core cycles of a read of SHARD_BASE and of STATUS, whose input the unit bench
+       changes at every core cycle. Each value the ring side takes is checked against
+       the value the core read and against a change in the 2 ring cycles before, and the
+       held request and read data against a change at every edge of either clock while
+       the other side may sample them), bench run ``crossing``
    * - 12
      - Second review. The ring has no ready and a node dropped a request that a core
        reset cut off without an answer, so the host had to time out and could not tell
@@ -152,9 +155,9 @@ the same way and not built either (rows 54 to 61).
      - Every request for a node is answered with a status, done or dropped, in the hop
        count field of the answer. The ring master keeps one packet on the ring, and the
        interface specification states the rule and why late beats stay dropped.
-     - ``make ring-crossing`` (one answer for every request at each point of a core
-       reset, a dropped answer within 8 ring cycles, late packets), bench run
-       ``crossing`` (an answer required after each core reset)
+     - ``make ring-crossing`` in CI and ``make signoff`` (one answer for every request
+       at each point of a core reset, a dropped answer within 8 ring cycles, late
+       packets), bench run ``crossing`` (an answer required after each core reset)
    * - 13
      - Second review. A shard whose column count is not a multiple of ``LANES`` (16,384
        columns at ``LANES = 5``) leaves lanes of the last group without a column. Their

@@ -13,9 +13,9 @@ CI_PLACED_DEF = $(FLOW_DIR)/3_place.def
 
 # The 5-lane layout and the 8-lane derivative's are built side by side
 # (step-layouts in mk/lanes8.mk).
-CI_STEPS = model arith lane bench gate-compare layouts early floorplan equivalence eco-bench eco-layout eco-equivalence \
+CI_STEPS = model arith lane ring-crossing bench gate-compare layouts early floorplan equivalence eco-bench eco-layout eco-equivalence \
 	lanes8-bench lanes8-early lanes8-equivalence
-SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop equivalence-final idle-power gate-compare \
+SIGNOFF_STEPS = layout-final signoff floorplan-final layout-checks scan-shift xprop ring-crossing equivalence-final idle-power gate-compare \
 	mutant-proofs eco-bench eco-layout eco-signoff eco-layout-checks eco-scan-shift eco-xprop eco-equivalence eco-idle-power \
 	handoff lanes8-bench lanes8-layout-final lanes8-signoff lanes8-floorplan lanes8-layout-checks lanes8-scan-shift \
 	lanes8-xprop lanes8-equivalence-final lanes8-idle-power lanes8-mutant-proofs lanes8-handoff
@@ -58,6 +58,9 @@ step-arith:
 
 step-lane:
 	$(MAKE) --no-print-directory lane-test
+
+step-ring-crossing:
+	$(MAKE) --no-print-directory ring-crossing
 
 # MEMORY VIEWS FOR SIGN-OFF
 # The requirements give each memory's power for the drop analysis, and sign-off

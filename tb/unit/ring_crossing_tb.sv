@@ -14,6 +14,7 @@ module ring_crossing_tb;
   localparam logic [1:0] OP_WRITE    = 2'b01;
   localparam logic [1:0] OP_READ     = 2'b10;
   localparam logic [1:0] OP_RESPONSE = 2'b11;
+  localparam logic [7:0] ADDRESS_STATUS     = 8'h02;
   localparam logic [7:0] ADDRESS_TOKENS     = 8'h03;
   localparam logic [7:0] ADDRESS_SHARD_BASE = 8'h06;
   localparam logic [31:0] DEFAULT_SHARD_BASE = 32'h0;
@@ -58,6 +59,12 @@ module ring_crossing_tb;
   logic [11:0] groups;
   logic [16:0] shard_base;
 
+  // STATUS moves at every core edge, so a read-data register that reloads after
+  // the access was performed changes inside the read window.
+  logic [31:0] live_status = 32'h5a00_0000;
+  always @(posedge clk)
+    live_status <= live_status + 32'd1;
+
   synchronizer u_reset_sync (.clk (clk), .d (rst_n), .q (rst_n_sync));
   synchronizer u_ring_reset_sync (.clk (ring_clk), .d (ring_rst_n), .q (ring_rst_n_sync));
 
@@ -95,7 +102,7 @@ module ring_crossing_tb;
     .access_read_data   (access_read_data),
     .command_valid      (command_valid),
     .command            (command),
-    .status             (32'h0000_0000),
+    .status             (live_status),
     .tokens             (tokens),
     .slices             (slices),
     .groups             (groups),
@@ -143,10 +150,13 @@ module ring_crossing_tb;
   // still since before the first synchronizer stage sampled the acknowledge, two
   // ring edges earlier, and must be the value that the core read.
   int unsigned captures = 0;
+  int unsigned moved_captures = 0;  // captures whose source had moved on since the core read it
   always @(posedge ring_clk) begin
     if (access_request === 1'b1 && u_ring_node.acknowledge_sync === 1'b1 && core_reset_in_ring === 1'b0
         && ring_reset === 1'b0 && access_write === 1'b0) begin
       captures++;
+      if (u_register_file.read_value !== performed_value)
+        moved_captures++;
       if ($realtime - read_data_changed_at <= 2 * RING_PERIOD)
         fail($sformatf("ring side takes the read data %0.3f ns after it changed", $realtime - read_data_changed_at));
       if (access_read_data !== performed_value)
@@ -275,7 +285,7 @@ module ring_crossing_tb;
   int unsigned dropped_count = 0;
   realtime     dropped_latency_max = 0;
 
-  task automatic core_reset_trial(input logic [1:0] op, input int offset);
+  task automatic core_reset_trial(input logic [1:0] op, input logic [7:0] address, input int offset);
     logic [31:0] previous;
     logic [31:0] request_data;
     logic [31:0] after;
@@ -284,8 +294,8 @@ module ring_crossing_tb;
     logic [31:0] value;
     realtime     at;
     string       what;
-    what = $sformatf("%s with a core reset %0d cycles after its last beat", op == OP_WRITE ? "write" : "read",
-                     offset);
+    what = $sformatf("%s of %h with a core reset %0d cycles after its last beat", op == OP_WRITE ? "write" : "read",
+                     address, offset);
     previous = 32'h0_1000 + offset * 32'h0_0101;
     write(ADDRESS_SHARD_BASE, previous);
     request_data = op == OP_WRITE ? (32'h1_0000 | offset * 32'h0_0707) : 32'hdead_beef;
@@ -293,7 +303,7 @@ module ring_crossing_tb;
     answers.delete();
     beats.delete();
     performed = 0;
-    send_packet({op, 6'd0, ADDRESS_SHARD_BASE}, request_data);
+    send_packet({op, 6'd0, address}, request_data);
     repeat (offset) @(posedge clk);
     #($urandom_range(999) * 0.001 * CORE_PERIOD);
     pulse_core_reset();
@@ -311,7 +321,7 @@ module ring_crossing_tb;
     end
     answer = answers[0];
     access(OP_READ, ADDRESS_SHARD_BASE, 32'h0, after);
-    if (answer.header[15:14] !== OP_RESPONSE || answer.header[7:0] !== ADDRESS_SHARD_BASE)
+    if (answer.header[15:14] !== OP_RESPONSE || answer.header[7:0] !== address)
       fail($sformatf("%s: answer header %h", what, answer.header));
 
     case (answer.header[13:8])
@@ -321,7 +331,8 @@ module ring_crossing_tb;
           fail($sformatf("%s: answered done, performed %0d times", what, count));
         if (op == OP_READ && answer.data !== value)
           fail($sformatf("%s: answered done with %h, the core read %h", what, answer.data, value));
-        if (op == OP_READ && answer.data !== previous && answer.data !== DEFAULT_SHARD_BASE)
+        if (op == OP_READ && address == ADDRESS_SHARD_BASE && answer.data !== previous
+            && answer.data !== DEFAULT_SHARD_BASE)
           fail($sformatf("%s: answered done with %h, neither %h nor the default", what, answer.data, previous));
         if (op == OP_WRITE && answer.data !== request_data)
           fail($sformatf("%s: answered done with data %h", what, answer.data));
@@ -480,16 +491,23 @@ module ring_crossing_tb;
     read_expect(ADDRESS_TOKENS, 32'd64, "TOKENS after power-on");
 
     for (int offset = 0; offset <= 130; offset++)
-      core_reset_trial(OP_READ, offset);
+      core_reset_trial(OP_READ, ADDRESS_SHARD_BASE, offset);
     $display("reads:  %0d done, %0d dropped", done_count, dropped_count);
     done_count = 0;
     dropped_count = 0;
     for (int offset = 0; offset <= 130; offset++)
-      core_reset_trial(OP_WRITE, offset);
+      core_reset_trial(OP_READ, ADDRESS_STATUS, offset);
+    $display("status reads: %0d done, %0d dropped", done_count, dropped_count);
+    done_count = 0;
+    dropped_count = 0;
+    for (int offset = 0; offset <= 130; offset++)
+      core_reset_trial(OP_WRITE, ADDRESS_SHARD_BASE, offset);
     $display("writes: %0d done, %0d dropped", done_count, dropped_count);
     $display("latest dropped answer %0.1f ns after rst_n fell (limit %0.1f)", dropped_latency_max,
              DROPPED_ANSWER_LIMIT);
-    $display("ring side read captures checked: %0d", captures);
+    $display("ring side read captures checked: %0d, %0d of a value that had moved on", captures, moved_captures);
+    if (moved_captures == 0)
+      fail("no read value moved on inside its read window");
 
     done_count = 0;
     dropped_count = 0;
