@@ -79,17 +79,17 @@ step-bench: $(SIGNOFF_MEMORY_VIEWS)
 
 # LAYOUT
 # A violation that the router leaves fails the step unless signoff/pending
-# lists router_drc with its count.
+# lists router_drc with its count. A clean route leaves an empty report, and a
+# missing one fails the step.
 ROUTE_DRC_REPORT = $(FLOW_DIR)/orfs/reports/asap7/xent_shard/base/5_route_drc.rpt
 
 step-layout:
 	$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) $(CI_LAYOUT_STAGE)
-	@if [ -f $(ROUTE_DRC_REPORT) ]; then \
-	  count=$$(grep -c '^violation type' $(ROUTE_DRC_REPORT) || true); \
+	@test -f $(ROUTE_DRC_REPORT) || { echo "router DRC: no report $(ROUTE_DRC_REPORT)"; exit 1; }
+	@count=$$(grep -c '^violation type' $(ROUTE_DRC_REPORT) || true); \
 	  echo "router DRC violations: $$count"; \
 	  grep -A 2 '^violation type' $(ROUTE_DRC_REPORT) | head -n 12; \
-	  if [ $$count -ne 0 ] && ! grep -qs '^router_drc ' signoff/pending; then exit 1; fi; \
-	fi
+	  if [ "$$count" -ne 0 ] && ! grep -qs '^router_drc ' signoff/pending; then exit 1; fi
 
 step-layout-final:
 	$(MAKE) --no-print-directory FLOW_THREADS=$(CI_THREADS) final
