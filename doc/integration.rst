@@ -454,8 +454,6 @@ Known weaknesses
   and DRC checks pass.
 * The memories' timing views are typical only (see above), so every figure on a path
   through a memory is an estimate.
-* The gradient port sends at most one beat every 2 cycles (interface specification,
-  gradient port).
 * A chip whose bumps stand elsewhere over the block must analyse the static drop again
   (see Power).
 

@@ -24,13 +24,16 @@ empty. It is still streamed and computed, but it takes no part in any result.
 Ports
 =====
 
-Every port except the clocks, resets and scan is registered at the boundary, so each
-input goes straight to a flop and each output comes straight from one. All ports except
-the ring are sampled and launched on the rising edge of ``clk``. Inputs are assumed to be
-driven by a BUFx4_ASAP7_75t_L, and outputs drive 5 fF. The budget is the part of the
-period left to the logic outside the block, counted from the mean clock arrival at the
-port registers, in mode ``func``. In mode ``shift`` every port on ``clk`` has 4 ns at the
-10 ns shift clock.
+Every port except the clocks, resets and scan is registered at the boundary. Each output
+comes straight from a flop, and each input goes straight to one, except ``grad_ready``,
+which reaches the gradient port's registers and the read side of its FIFO through their
+load select (see `Gradient port`_), and ``ring_in_valid`` and ``ring_in_data``, which the
+ring node decodes, decreasing the hop count, in front of the register of ``ring_out``
+(see `Packets`_). All ports except the ring are sampled and launched on the rising edge
+of ``clk``. Inputs are assumed to be driven by a BUFx4_ASAP7_75t_L, and outputs drive
+5 fF. The budget is the part of the period left to the logic outside the block, counted
+from the mean clock arrival at the port registers, in mode ``func``. In mode ``shift``
+every port on ``clk`` has 4 ns at the 10 ns shift clock.
 
 .. list-table::
    :header-rows: 1
@@ -386,12 +389,11 @@ Gradient port
 =============
 
 A beat is transferred at a rising edge of ``clk`` at which ``grad_valid`` and
-``grad_ready`` are both high. Because ``grad_ready`` is registered at the port, each beat
-is shown with ``grad_valid`` high for exactly one cycle, and ``grad_valid`` is then low
-for one cycle while the block learns whether the beat was taken. A beat that was not
-taken is shown again, in the cycle after that idle cycle at the earliest. The port
-therefore sends at most one beat every 2 cycles, and the receiver must not count a beat
-without ``grad_ready``.
+``grad_ready`` are both high. The block holds each beat, with ``grad_valid`` high and
+``grad_data`` and ``grad_last`` unchanged, until it is transferred. At the edge of the
+transfer the port registers load the next beat, or ``grad_valid`` falls if no further
+beat is ready, so a beat can be transferred at every edge. ``grad_valid`` comes from a
+register and never depends on ``grad_ready`` in the same cycle.
 
 A gradient pass emits, in this order::
 

@@ -305,11 +305,10 @@ The gradient unit reads the token's row (LSE and label logit) from the exchangin
 issues one exp2 per lane through the shared unit, rounds ``p - onehot`` to BF16 in three
 stages and packs the beats. An empty lane of the last group gets the exp2 operands -256.0
 and +0.0 and no one-hot, so its gradient is +0.0. At the last column group the unit adds
-the loss beat. An 8-beat output FIFO decouples the port. Because ``grad_ready`` is
-registered at the boundary, the port shows a beat for one cycle and then stays idle for
-one cycle while it learns whether the beat was taken, so it sends at most one beat every
-second cycle. That is far more than a pass needs, 3 beats a token at most (2 gradient
-beats and the loss beat at ``LANES = 5``) per 256 cycles.
+the loss beat. An 8-beat output FIFO decouples the port. The port registers hold a beat
+until the edge at which ``grad_ready`` is high and then load the FIFO's next beat, so the
+port can send a beat every cycle. That is far more than a pass needs, 3 beats a token at
+most (2 gradient beats and the loss beat at ``LANES = 5``) per 256 cycles.
 
 Function units
 --------------
@@ -615,13 +614,13 @@ These registers stay on the free clock: the register file, the ring node, the re
 synchronizers, the sequencer's state and status, the weight port's skid buffer, the
 lane gate's fill tail, the merge unit's input port registers (``link_tx_credit``,
 ``link_rx_valid``, ``link_rx_data``, ``link_remote_ready``) with ``link_local_ready``,
-its transmit credit count and phase, and the gradient unit's registered ``grad_ready``.
-The other port registers sit behind their unit's gate: ``hid_ready`` behind the pass
-gate, the gradient port's outputs behind the gradient gate, and ``link_tx_valid``,
-``link_tx_data``, ``link_rx_credit``, ``link_lse_valid`` and ``link_lse_token`` behind
-the merge gate. Each of those is cleared inside its window. The port registers therefore
-lie on five branches of the tree, and sign-off's port skew check holds every one of them
-within its limit of the mean arrival (see `Timing budget`_).
+and its transmit credit count and phase. The other port registers sit behind their
+unit's gate: ``hid_ready`` behind the pass gate, the gradient port's outputs behind the
+gradient gate, and ``link_tx_valid``, ``link_tx_data``, ``link_rx_credit``,
+``link_lse_valid`` and ``link_lse_token`` behind the merge gate. Each of those is cleared
+inside its window. The port registers therefore lie on five branches of the tree, and
+sign-off's port skew check holds every one of them within its limit of the mean arrival
+(see `Timing budget`_).
 
 .. list-table::
    :header-rows: 1
@@ -640,7 +639,7 @@ within its limit of the mean arrival (see `Timing budget`_).
      - reset or ``pass_clock_enable``
      - 86.9%
    * - ``u_gradient_unit``
-     - all but the registered ``grad_ready`` (1,446)
+     - all of the unit's (1,445)
      - reset or ``gradient_clock_enable``
      - 43.3%
    * - ``u_merge_unit``
@@ -688,9 +687,8 @@ The sequencer holds the windows:
   their registers may load. It falls one cycle after the pass returns to idle, by which
   time the last row has been written and the pass's done pulse has been cleared.
 * ``gradient_clock_enable`` does the same for gradient passes only. The gradient unit's
-  last beat is taken before the pass ends, so its output queue is empty when the gate
-  closes. Its registered ``grad_ready`` stays on the free clock, because it samples a
-  port.
+  last beat is taken before the pass ends, so its output queue is empty and its port
+  holds no beat when the gate closes.
 * ``exchange_clock_enable`` rises at the edge at which ``exchange_start`` is set, one edge
   before the merge unit first loads, and stays high while the exchange runs and for 40
   cycles after it. The tail covers an abort, which clears the fold pipeline's valid bits
@@ -925,7 +923,8 @@ About 850 ps is left for clock-to-output, logic and setup.
   this wire runs in the macro's own channel.
 * Every port is registered at the boundary. The port budgets (hidden and gradient 380 ps,
   link 475 ps, weights 520 ps, ring 4 ns of 10 ns) leave 572, 477, 432 and 6,000 ps
-  before uncertainty for the wire to the first flop.
+  before uncertainty for the wire to the first flop, and for ``grad_ready`` and the ring
+  inputs also for the logic in front of it.
 
 
 Area and outline
