@@ -345,8 +345,12 @@ the synchronized resets act on the clock.
 
 The resets may be applied and released in any order, and either alone. A core reset
 lowers ``link_local_ready``, which then stays low for at least 31 cycles, and the
-collective engine must drain the link within that time (see the contract below). The
-first register access may follow in the first cycle after the minimum length.
+collective engine must drain the link within that time (see the contract below). After
+a core reset the first register access may follow in the first cycle after the minimum
+length. After a ring reset the first beat may come on ``ring_in`` in the third
+``ring_clk`` cycle after ``ring_rst_n`` rises, counting the cycle that begins at the first
+rising edge after the rise as the first. A beat sent earlier is lost, and the node then
+stays out of step with the ring master's packets until the next ring reset.
 
 
 Scan

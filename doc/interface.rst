@@ -335,9 +335,10 @@ drained only after the next pass is armed, and a source must arm that pass witho
 waiting for them to drain. From then on every beat is data, and ``hid_first`` is ignored
 until the pass has taken its last beat, after which the port closes again.
 
-Because ``hid_ready`` is registered, a beat offered right after the pass's last beat may
-still be taken. A ``hid_first`` beat taken so is held until the next pass is armed, and
-becomes its beat 0 if it carries that pass's number. Any other beat taken so is dropped.
+Because ``hid_ready`` is registered, at most one beat offered after the pass's last beat
+may still be taken. A ``hid_first`` beat taken so is held until the next pass is armed,
+and becomes its beat 0 if it carries that pass's number. Any other beat taken so is
+dropped.
 
 Within a pass a beat waits while the weights of the current slice are not yet in, and at
 the first beat of a token group while the east side still holds more than the previous
@@ -625,7 +626,10 @@ STATUS:
    * - Bits
      - Meaning
    * - 0
-     - forward pass armed or running (until the east side has finished its last row)
+     - forward pass armed or running, until the east side has finished its last row. Bit
+       0 is low at most ``116 + 12 * LANES`` cycles (176 at ``LANES = 5``) after the
+       cycle in which the pass's last hidden beat is transferred, whatever the link, the
+       weight port and the gradient port do.
    * - 1
      - gradient pass armed or running (until its last beat has been taken)
    * - 2
@@ -667,7 +671,7 @@ is ignored and sets STATUS bit 5. A write with bits ``3..0`` all 0 does nothing.
    * - 1
      - GRADIENT
      - arms a gradient pass from the exchanging bank
-     - a pass is armed or running, FORWARD was taken in the same write, or the
+     - a pass is armed or running, FORWARD was accepted in the same write, or the
        exchanging bank does not hold LSEs
    * - 2
      - EXCHANGE
@@ -676,8 +680,8 @@ is ignored and sets STATUS bit 5. A write with bits ``3..0`` all 0 does nothing.
    * - 3
      - SWAP
      - swaps the roles of the two statistics banks
-     - a pass or an exchange is armed or active, or another command was taken in the
-       same write
+     - a pass or an exchange is armed or active, or another command was accepted in
+       the same write
 
 A forward pass and an exchange may run at the same time. The order for block ``b`` is
 FORWARD, SWAP, EXCHANGE (beside the next block's FORWARD), GRADIENT, then SWAP again.
@@ -799,11 +803,13 @@ and the bank holds no valid content from then until the exchange ends. If
 ``link_remote_ready`` is low in that cycle, the exchange aborts at once. The exchange is
 done when the LSE of every token has been written, which takes exactly 7 peer flits for
 each token, and the bank then holds LSEs. It is aborted when ``link_remote_ready`` falls
-and by a core reset. An abort stops every fold in flight, so no bank write and no
-``link_lse_valid`` follows it, and sets STATUS bit 4 (except after a core reset, which
-clears STATUS). The rows of the bank are then undefined, because the folds may already
-have overwritten the own partials, and the bank's content is none. EXCHANGE is refused
-until a forward pass has computed the block again and SWAP has made its bank the
+and by a core reset. An abort stops every fold in flight. If ``link_remote_ready`` is low
+at the pins in cycle ``c``, a ``link_lse_valid`` pulse and its bank write may still come
+in cycle ``c + 1``, and none comes from cycle ``c + 2`` on. A last pulse in cycle
+``c + 1`` completes the exchange. An abort sets STATUS bit 4 (except after a core reset,
+which clears STATUS). The rows of the bank are then undefined, because the folds may
+already have overwritten the own partials, and the bank's content is none. EXCHANGE is
+refused until a forward pass has computed the block again and SWAP has made its bank the
 exchanging one. The new exchange starts from token 0.
 
 Two flits of one token may meet at the merge. The later one waits in the receive buffer
@@ -943,8 +949,12 @@ as lost and read the register back to learn whether a write took effect. Beats o
 answer that was being sent when the reset came may still appear on ``ring_out`` until
 ``ring_out_valid`` reaches its reset level.
 
-The first access after either reset may come in the first cycle after the minimum
-length.
+The first access after a core reset may come in the first cycle after the minimum
+length. After a ring reset the first beat may come on ``ring_in`` in the third
+``ring_clk`` cycle after ``ring_rst_n`` rises, counting the cycle that begins at the first
+rising edge after the rise as the first. A beat sent earlier is lost. The node counts
+beats from its reset, so it then takes the request's data beats as the start of a new
+packet and stays out of step with the master until the next ring reset.
 
 
 Shared resources
