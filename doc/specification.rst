@@ -507,7 +507,7 @@ Special values
    * - infinity or NaN weight of a column
      - that column's logit NaN for every token, so every token's LSE and every gradient
        is NaN
-   * - a product or accumulator beyond the FP32 range
+   * - an accumulator that rounds beyond the FP32 range
      - NaN
    * - a product sum below 2^-126
      - +0.0
@@ -836,13 +836,16 @@ Cycle budgets
    * - gradient unit per row
      - about 30 cycles, 3 beats a token at most (2 gradient beats and the loss beat)
    * - exchange
-     - ``7 * N`` flits at one per 2 cycles plus the ``N`` own reads, about 15 ``N``
-       cycles (3,900 at ``N = 256``)
+     - ``7 * N`` flits at one per 2 cycles plus the ``N`` own reads, at most 15 ``N``
+       cycles (3,763 at ``N = 256``) with an engine that grants our transmit credits
+       ahead and sends a flit as soon as it holds a credit. A slower engine stretches it
+       (10,691 cycles at ``N = 192`` with one that takes 7 cycles to answer a credit)
 
 The east units use at most 240 of every 1,024 cycles in the forward pass and about 120
 in the gradient pass, so the row stream never backs up into the ingress in steady
-state. The exchange of block ``b`` (at most about 3,900 cycles) is far shorter than the
-forward pass of block ``b+1`` (at least 8,192 cycles), beside which it runs.
+state. At that engine pace the exchange of block ``b`` (at most 3,840 cycles) is far
+shorter than the forward pass of block ``b+1`` (at least 8,192 cycles), beside which it
+runs.
 
 Weight fill against slice time
 ------------------------------
