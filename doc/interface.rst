@@ -768,7 +768,8 @@ Ready levels
 the synchronized reset ends. ``link_remote_ready`` is the collective engine's level and
 must be high only while the engine is ready to trade flits and credits with this block.
 A fall of either level ends the link session: both sides forget every credit and every
-buffered flit, and an exchange in progress is aborted.
+buffered flit, and an exchange in progress is aborted, unless its last LSE comes in the
+cycle after the fall (see `Exchange start and end`_).
 
 Credits and flits count only in cycles in which ``link_remote_ready`` is high at our
 pins. If ``link_remote_ready`` is low at the pins in cycle ``c``, then ``link_tx_valid``

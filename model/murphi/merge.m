@@ -285,8 +285,9 @@ begin
     restart_delivery();
   end;
 
-  -- link_remote_ready fell, the block is dropped and sent again
-  if abort then
+  -- link_remote_ready fell, the block is dropped and sent again, unless the last LSE
+  -- was written in this cycle and completed the exchange
+  if abort & !done then
     aborts := aborts + 1;
     close_exchange();
     for k: 1..STAGES do
