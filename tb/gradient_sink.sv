@@ -80,13 +80,22 @@ module gradient_sink #(
 
   initial begin
     logic [64:0] want;
+    logic [64:0] offered_beat;
+    bit          offered = 0;               // shown and not taken at the last edge
     bit          valid_before = 0;
     grad_ready = 1'b0;
     forever begin
       @(negedge clk);
-      if (judge && valid_before && grad_valid === 1'b1)
-        fail("gradient port: grad_valid high in two cycles running");
-      valid_before = judge && grad_valid === 1'b1;
+
+      // HOLD RULE
+      // A beat that was not taken stays on the port unchanged.  The fall of
+      // grad_valid at a core reset is exempt.
+      if (judge && offered && cycle > tolerate_until
+          && (grad_valid !== 1'b1 || {grad_last, grad_data} !== offered_beat))
+        fail($sformatf("gradient port: beat last=%b %h left the port untaken, now valid=%b last=%b %h",
+                       offered_beat[64], offered_beat[63:0], grad_valid, grad_last, grad_data));
+
+      // READY
       if (hold_left == 0 && active && holds.size() != 0 && position == holds[0].at) begin
         hold_left = holds[0].cycles;
         void'(holds.pop_front());
@@ -98,6 +107,11 @@ module gradient_sink #(
       end else begin
         grad_ready = !(stall_percent != 0 && chance(stall_percent));
       end
+      valid_before = judge && grad_valid === 1'b1;
+      offered = valid_before && !grad_ready;
+      offered_beat = {grad_last, grad_data};
+
+      // TRANSFER AT THE NEXT EDGE
       if (judge && grad_valid === 1'b1 && grad_ready) begin
         if (!active) begin
           if (cycle > tolerate_until)
