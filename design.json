@@ -79,11 +79,11 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=chip0",
+      "+test=chip0,gradient_ready,last_lse_fall +case=chip0",
       "+test=chip7",
       "+test=token_major",
       "+test=large",
-      "+test=groups",
+      "+test=groups,hidden_pauses +case=groups",
       "+test=special",
       "+test=backpressure +seed=3",
       "+test=core_reset +seed=5",

@@ -18,6 +18,8 @@ module gradient_sink #(
   int          position = 0;
   bit          active = 0;
   int unsigned stall_percent = 0;
+  bit          answer_valid = 0;            // grad_ready repeats grad_valid one cycle late
+  bit          alternate_ready = 0;         // grad_ready high in every other cycle
   int unsigned tolerate_until = 0;
   int unsigned passes_done = 0;
   int unsigned beats_checked = 0;
@@ -104,6 +106,10 @@ module gradient_sink #(
       if (hold_left != 0) begin
         hold_left--;
         grad_ready = 1'b0;
+      end else if (answer_valid) begin
+        grad_ready = valid_before;
+      end else if (alternate_ready) begin
+        grad_ready = cycle[0];
       end else begin
         grad_ready = !(stall_percent != 0 && chance(stall_percent));
       end

@@ -542,8 +542,229 @@
     run_block(0);
   endtask
 
+  // PAUSES IN THE HIDDEN STREAM
+  // Each token group pauses for 16 to 48 cycles inside its last word, before
+  // token 1, 2 or 3 gives word 255, and for 1 to 64 cycles at a random beat
+  // before that word; single idle cycles come in between.  A pause only
+  // delays a pass, so its results must still be the model's.
+  int          pause_beat [$];
+  int          pause_cycles [$];
+  int unsigned pause_jobs_before = 0;
+  int unsigned pauses_made = 0;
+  int unsigned shortest_last_word = 0;     // cycles between the beats around a pause in a last word
+
+  // Pauses lie two beats apart or more, because the pause before a beat is set
+  // while the beat ahead of it waits on the port.
+  task automatic plan_pauses();
+    pause_beat.delete();
+    pause_cycles.delete();
+    for (int group = 0; group < hidden_per_pass / 1024; group++) begin
+      pause_beat.push_back(group * 1024 + 1 + random_below(1019));
+      pause_cycles.push_back(1 + random_below(64));
+      pause_beat.push_back(group * 1024 + 1021 + random_below(3));
+      pause_cycles.push_back(16 + random_below(33));
+    end
+  endtask
+
+  // The stream driver stops offering beats once the beat before a pause is on
+  // the port, and starts again when the pause has run.
+  task automatic pause_hidden(input int unsigned gap);
+    int unsigned taken;
+    pauses_made = 0;
+    shortest_last_word = '1;
+    while (!(u_hidden.active && u_hidden.jobs_done == pause_jobs_before))
+      @(negedge clk);
+    foreach (pause_beat[i]) begin
+      while (!(u_hidden.holding && u_hidden.position == pause_beat[i] - 1))
+        @(negedge clk);
+      u_hidden.gap_percent = 100;
+      while (u_hidden.position != pause_beat[i])
+        @(negedge clk);
+      taken = cycle;
+      repeat (pause_cycles[i]) @(negedge clk);
+      u_hidden.gap_percent = gap;
+      while (u_hidden.active && u_hidden.position == pause_beat[i])
+        @(negedge clk);
+      if (pause_beat[i] % 1024 > 1020 && cycle - taken < shortest_last_word)
+        shortest_last_word = cycle - taken;
+      pauses_made++;
+    end
+  endtask
+
+  task automatic paused_pass(input bit gradient);
+    string what = gradient ? "gradient pass" : "forward pass";
+    plan_pauses();
+    pause_jobs_before = u_hidden.jobs_done;
+    fork
+      pause_hidden(10);
+    join_none
+    if (gradient) begin
+      start_gradient(0);
+      finish_gradient(0);
+    end else begin
+      start_forward(0);
+      finish_forward(0);
+    end
+    if (pauses_made != pause_beat.size())
+      fail($sformatf("hidden pauses, %s: %0d of %0d pauses made", what, pauses_made, pause_beat.size()));
+    if (shortest_last_word < 16)
+      fail($sformatf("hidden pauses, %s: a pause inside a last word lasted %0d cycles", what,
+                     shortest_last_word));
+    $display("hidden pauses, %s: %0d pauses, at least %0d cycles between the beats around each in a last word",
+             what, pauses_made, shortest_last_word);
+  endtask
+
+  task automatic test_hidden_pauses();
+    power_on();
+    configure();
+    u_hidden.gap_percent = 10;
+    paused_pass(0);
+    swap_banks();
+    start_exchange(0);
+    finish_exchange(0);
+    paused_pass(1);
+    u_hidden.gap_percent = 0;
+  endtask
+
+  // GRADIENT RECEIVERS THAT ANSWER GRAD_VALID
+  // grad_ready first repeats grad_valid one cycle late, so no beat is taken in
+  // the first cycle it is shown.  The block's gradient pass is then repeated
+  // with grad_ready high in every other cycle.
+  task automatic test_gradient_ready();
+    power_on();
+    configure();
+    u_sink.answer_valid = 1;
+    run_block(0);
+    u_sink.answer_valid = 0;
+    u_sink.alternate_ready = 1;
+    start_gradient(0);
+    finish_gradient(0);
+    u_sink.alternate_ready = 0;
+  endtask
+
+  // READY FALLS AROUND THE LAST LSE PULSE
+  // The engine lowers link_remote_ready from 3 cycles before the last token's
+  // LSE pulse to 1 cycle after it, timed from the pulses of an exchange with no
+  // fall.  Either the last LSE is pulsed and the exchange is done, and its
+  // gradient pass follows, or the abort comes first and no pulse follows it.
+  int unsigned lse_pulse_cycle [256];
+  bit          lse_pulsed [256];
+  int unsigned lse_lead [4];                // cycles from the pulse of token N-1-i to the last
+  bit          fall_done = 0;
+
+  always @(negedge clk)
+    if (link_lse_valid === 1'b1 && !$isunknown(link_lse_token)) begin
+      lse_pulse_cycle[link_lse_token] = cycle;
+      lse_pulsed[link_lse_token] = 1;
+    end
+
+  task automatic clear_lse_pulses();
+    for (int token = 0; token < 256; token++)
+      lse_pulsed[token] = 0;
+  endtask
+
+  function automatic string fall_place(input int offset);
+    if (offset == 0)
+      return "in the cycle of the last LSE pulse";
+    if (offset < 0)
+      return $sformatf("%0d cycle(s) before the last LSE pulse", -offset);
+    return $sformatf("%0d cycle(s) after the last LSE pulse", offset);
+  endfunction
+
+  task automatic fall_near_last_lse(input int offset);
+    logic [31:0] at_start, status;
+    int unsigned start;
+    int          back = 1;
+    string       what = {"ready fall ", fall_place(offset)};
+    while (back < 3 && int'(lse_lead[back]) + offset < 1)
+      back++;
+    if (int'(lse_lead[back]) + offset < 1)
+      fail($sformatf("%s: the last LSE pulses came too close together to time the fall", what));
+    start_forward(0);
+    finish_forward(0);
+    swap_banks();
+    read_status(at_start);
+    clear_lse_pulses();
+    fall_done = 0;
+    fork
+      begin
+        while (!(link_lse_valid === 1'b1 && link_lse_token == tokens - 1 - back))
+          @(negedge clk);
+        repeat (int'(lse_lead[back]) + offset - 1) @(negedge clk);
+        watch_late_lse(what);
+        u_engine.drop_ready(20);
+        fall_done = 1;
+      end
+    join_none
+    start_exchange(0);
+    start = cycle;
+    while (!fall_done) begin
+      @(negedge clk);
+      if (cycle - start > 200 * tokens + 100000)
+        fail($sformatf("%s: no LSE pulse for token %0d", what, tokens - 1 - back));
+    end
+    wait_status_low(STATUS_EXCHANGE, what);
+    read_status(status);
+    end_late_lse();
+
+    if (lse_pulsed[tokens - 1]) begin
+      for (int token = 0; token < tokens; token++)
+        if (!lse_pulsed[token])
+          fail($sformatf("%s: the last token's LSE was pulsed, token %0d's was not", what, token));
+      if (int'(u_engine.remote_low_since) - int'(lse_pulse_cycle[tokens - 1]) != offset)
+        fail($sformatf("%s: the fall came in cycle %0d and the last pulse in cycle %0d", what,
+                       u_engine.remote_low_since, lse_pulse_cycle[tokens - 1]));
+      if (status[STATUS_ABORTED] !== 1'b0 || status[STATUS_EXCHANGE] !== 1'b0
+          || status[STATUS_CONTENT +: 2] !== CONTENT_LSE || status[15:8] !== 8'(at_start[15:8] + 1))
+        fail($sformatf("%s: the last token's LSE was pulsed in cycle %0d, but STATUS reads %h (%h before the exchange), not a done exchange",
+                       what, lse_pulse_cycle[tokens - 1], status, at_start));
+      expected_exchanges++;
+      check_counts(status, what);
+      $display("%s: exchange done, fall in cycle %0d", what, u_engine.remote_low_since);
+      start_gradient(0);
+      finish_gradient(0);
+    end else begin
+      if (status[STATUS_ABORTED] !== 1'b1 || status[STATUS_EXCHANGE] !== 1'b0
+          || status[STATUS_CONTENT +: 2] !== CONTENT_NONE || status[15:8] !== at_start[15:8])
+        fail($sformatf("%s: the last token's LSE was not pulsed, but STATUS reads %h (%h before the exchange), not an aborted exchange",
+                       what, status, at_start));
+      check_counts(status, what);
+      expect_refused(START_GRADIENT, {what, ": GRADIENT from the aborted bank"});
+      $display("%s: exchange aborted, fall in cycle %0d", what, u_engine.remote_low_since);
+    end
+  endtask
+
+  task automatic test_last_lse_fall();
+    power_on();
+    configure();
+    clear_lse_pulses();
+    run_block(0);
+    for (int back = 1; back < 4; back++)
+      lse_lead[back] = lse_pulse_cycle[tokens - 1] - lse_pulse_cycle[tokens - 1 - back];
+    $display("with no fall the last LSE pulse comes %0d, %0d and %0d cycles after those of the 3 tokens before",
+             lse_lead[1], lse_lead[2], lse_lead[3]);
+    for (int offset = -3; offset <= 1; offset++)
+      fall_near_last_lse(offset);
+  endtask
+
+  // A run may name several tests, separated by commas, on the case that +case
+  // names.  Each test starts from power-on.
   task automatic run_test();
-    case (test_name)
+    int from = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        if (from != 0) begin
+          expected_passes = 0;
+          expected_exchanges = 0;
+          expected_bank = 0;
+        end
+        run_named_test(test_name.substr(from, i - 1));
+        from = i + 1;
+      end
+  endtask
+
+  task automatic run_named_test(input string name);
+    case (name)
       "workload":     test_workload();
       "chip0":        begin
                         power_on();
@@ -566,6 +787,9 @@
       "core_reset":   test_core_reset();
       "both_resets":  test_both_resets();
       "crossing":     test_crossing();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "hidden_pauses": test_hidden_pauses();
+      "gradient_ready": test_gradient_ready();
+      "last_lse_fall": test_last_lse_fall();
+      default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask
