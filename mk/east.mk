@@ -1,11 +1,12 @@
 # EAST UNIT BENCHES
 EAST_ARITH_SOURCES ?= rtl/exp2_unit.sv rtl/exp2_angle.sv rtl/exp2_seed_table.sv rtl/log2_unit.sv \
   rtl/log2_angle.sv rtl/log2_seed_table.sv rtl/fp32_add.sv rtl/fp32_fma.sv
+EAST_GATE_SOURCES = rtl/clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v
 EAST_MERGE_SOURCES = rtl/merge_unit.sv rtl/merge_rx_buffer.sv rtl/spaced_delay_line.sv \
-  rtl/sram_256x128.sv tb/models/fakeram_256x128.v $(EAST_ARITH_SOURCES)
+  rtl/sram_256x128.sv tb/models/fakeram_256x128.v $(EAST_ARITH_SOURCES) $(EAST_GATE_SOURCES)
 EAST_MERGE_CASES = merge_peer64 merge_peer32 merge_peer256 merge_token32
 EAST_PASS_SOURCES = rtl/statistics_unit.sv rtl/statistics_banks.sv rtl/gradient_unit.sv \
-  rtl/gradient_round.sv rtl/sram_256x128.sv tb/models/fakeram_256x128.v $(EAST_ARITH_SOURCES)
+  rtl/gradient_round.sv rtl/sram_256x128.sv tb/models/fakeram_256x128.v $(EAST_ARITH_SOURCES) $(EAST_GATE_SOURCES)
 EAST_PASS_CASES = passes_g3 passes_g1 passes_p3
 EAST_ORACLE ?=
 
