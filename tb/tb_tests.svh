@@ -22,9 +22,10 @@
 
   // FULL GRADIENT QUEUE AT THE LAST GROUP
   // In block 0's gradient pass the sink stops with the last five tokens of
-  // group G-2 to come, so that the queue fills to six beats and the last two
-  // tokens wait while the hidden stream brings the first rows of group G-1.
-  // Four beats are then taken and the sink stops again.  The last token of
+  // group G-2 to come, so that the queue fills to six beats behind the beat
+  // held at the port, and the last two tokens wait while the hidden stream
+  // brings the first rows of group G-1.  Three beats are then taken and the
+  // sink stops again.  The last token of
   // group G-2 goes in with four beats queued, which leaves room for two beats
   // only.  A token of group G-1 has three beats, so the first one may not be
   // taken until the sink moves on, or it overruns the queue.
@@ -34,7 +35,7 @@
     if (groups < 2 || per_token != 2)
       fail("full queue: the case needs two groups or more and two gradient beats a token");
     u_sink.hold(at, 3 * 4 * 256);
-    u_sink.hold(at + 4, 200);
+    u_sink.hold(at + 3, 200);
     test_blocks();
     if (u_sink.holds_done != 2)
       fail($sformatf("full queue: %0d of 2 sink holds were reached", u_sink.holds_done));
