@@ -222,7 +222,7 @@ the same way and not built either (rows 54 to 61).
        ``make gate-compare``
    * - 18
      - The scan paragraph gave 15,931 registers, the count before gating; the gated
-       netlist holds 16,599.
+       netlist holds 16,588.
      - low
      - Count restated from the synthesized netlist. 19 chains of 1,000 still hold it.
      - the floorplan and scan target check (``scripts/check_floorplan.tcl``, chain
@@ -291,8 +291,9 @@ the same way and not built either (rows 54 to 61).
      - The repeaters were placed on a straight line with no check of what lies there,
        and the plan gave no slew or load figure for a new driver.
      - medium
-     - The legalizer's displacement of each new cell is reported (at most 1.4 um), and
-       the repeaters' slews are measured (39 to 51 ps at SS).
+     - The legalizer's displacement of each new cell is reported (on the base layout of
+       run 040 at most 1.1 um, and 2.9 and 6.8 um for the two repeaters in the lane
+       band), and the repeaters' slews are measured (39 to 51 ps at SS in run 026).
      - the ECO log; sign-off's electrical check (slew, capacitance, fanout) in run 026
    * - 26
      - Setting every cell back from LOCKED to one status would free FIXED macros and
@@ -307,8 +308,9 @@ the same way and not built either (rows 54 to 61).
        coordinates or generated names of the old DEF could edit the wrong net.
      - medium
      - The ECO finds flops by register name, nets by pin, and sites from the flops it
-       finds; it stops unless it finds exactly 17, 16 and 1 flops. Release 1.2's
-       rebuild is byte for byte the same DEF (run 025).
+       finds; it stops unless it finds exactly 17, 16 and 1 flops. On the base layout of
+       run 040, whose generated cell and net names differ from release 1.2's, it adds
+       the same 27 cells.
      - the release run of ``make signoff`` on a fresh clone
    * - 28
      - The timing table named no startpoint for the subtractor row, and the estimate of
@@ -390,11 +392,11 @@ the same way and not built either (rows 54 to 61).
        configuration, sign-off configuration and case folder beside it.
      - medium
      - None. The derivative is the same RTL at another value of the sizing parameter,
-       built from a patched copy as release 1.3's ECO is, because the released 5-lane
-       layouts must rebuild unchanged from the committed files. Its cases have a folder
-       of their own so that the 5-lane cases stay as they are.
-     - ``make signoff``, which rebuilds both 5-lane layouts byte for byte beside the
-       derivative
+       built from a patched copy as release 1.3's ECO is, so that the committed files,
+       from which the 5-lane layouts are built, stay as they are. Its cases have a
+       folder of their own so that the 5-lane cases stay as they are.
+     - ``make signoff``, which builds both 5-lane layouts from the committed files
+       beside the derivative
    * - 38
      - The core was not rounded down from 273.5 x 182.4 um: 671 rows of 5,046 sites
        (63.7%) in place of 675 rows of 5,064 sites (63.1%).

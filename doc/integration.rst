@@ -15,10 +15,11 @@ Views
 ``make handoff`` writes every view into ``build/handoff/`` from the final routed
 layout, and checks each one (``build/handoff/checks.txt``). It builds the layout first
 when the build folder holds none, and ``make signoff`` runs it on the same build as the
-sign-off. Since release 1.3 the views come from the ECO's layout (run 026), which is
-release 1.2's with 27 cells added and none moved. The figures in these notes come from
-that layout and its whole sign-off run ``full15``; release 1.2's (run 024, ``full13``)
-differ only where a note says so.
+sign-off. Since release 1.3 the views come from the ECO's layout, which is the base
+layout of the committed RTL (run 040) with 27 cells added and none moved. The figures in
+these notes come from the ECO's layout on release 1.2's routing (run 026) and its whole
+sign-off run ``full15``; release 1.2's own layout (run 024, ``full13``) differs only
+where a note says so.
 The 8-lane derivative's views are built the same way (`Eight-lane derivative`_).
 
 .. list-table::
@@ -45,8 +46,8 @@ The 8-lane derivative's views are built the same way (`Eight-lane derivative`_).
 
 The three SPEF files hold one extraction, made with the open extractor, the rules and
 the cut resistances that sign-off uses (``flow/extract_rc.tcl``); one set of rules serves
-every corner, as at sign-off. On release 1.2's layout it equals sign-off's SPEF apart
-from its date line, and the Liberty models are written on it (run 024). Release 1.1's
+every corner, as at sign-off, and the Liberty models are written on it. On release
+1.2's layout (run 024) it equalled sign-off's SPEF apart from its date line. Release 1.1's
 SPEF came from the place-and-route tool's own extractor, which gave 8% more
 capacitance in all.
 
@@ -159,8 +160,8 @@ chip's timing must keep gating checks enabled. The gates open for the work each 
 does and close when the block is idle: with the clocks running and no traffic after
 reset every gate is closed, and the block's logic draws 1.105 mW at TT (``make
 idle-power`` in release 1.2's release run, run 025, and ``make step-eco-idle-power`` on
-the ECO's layout), against 18.3 mW in release 1.0. On the workload the block draws 43.9
-mW at TT, the memories counted at their specified 16.0 mW.
+the ECO's layout of run 026), against 18.3 mW in release 1.0. On the workload the block
+draws 43.9 mW at TT, the memories counted at their specified 16.0 mW.
 
 
 Port budgets
@@ -322,7 +323,7 @@ folder. The placement hook releases the registers for legalization, and the tree
 sets them FIRM again from the sites file, so that hold and timing repair move other
 cells around them. ``scripts/bitslice_share`` measures the figure: the share of each
 lane's registers within 2 um of their site in the final DEF, at least 95% a lane. The
-layouts of run 024 and of the ECO (run 026) keep 100% in every lane.
+base layout of run 040 and the ECO's layout on it keep 100% in every lane.
 
 
 Resets
@@ -475,7 +476,7 @@ release 1.5 it is signed off as the 5-lane block is, with its global-route overf
 A chip team that places the derivative in place of the 5-lane block changes the outline
 and the pin positions, loads six more memories of the same kinds, analyses the drop on
 its own bump array, budgets the boundary against a later clock arrival, and allows for
-longer scan shifts. Every figure of the current layout is in `Derivative figures`_.
+longer scan shifts. Every figure of release 1.5's layout is in `Derivative figures`_.
 
 Views of the derivative
 -----------------------
@@ -601,9 +602,9 @@ Every figure below comes from the derivative's layout of run 034 with the leakag
 recovery of run 038 (final DEF ``da97d97c73433c5a7ba0ec01743c6f1f``), its whole sign-off
 with ``--record`` (run 038), its own checks and ``make lanes8-handoff`` on the same build.
 The recovery swapped 6,039 SLVT cells to LVT in place, so pins, placement and wires are
-run 034's. The 5-lane column repeats the
-figures given above for the ECO's layout. Its pin positions, scan chains and read-back slacks come
-from ``make handoff`` and the own checks of run 032 on that layout. Pin positions are the
+run 034's. The 5-lane column repeats the figures given above, those of the ECO's layout
+on release 1.2's routing. Its pin positions, scan chains and read-back slacks come from
+``make handoff`` and the own checks of run 032 on that layout. Pin positions are the
 centres along the edge, from the two LEF views.
 
 .. list-table::

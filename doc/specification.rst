@@ -590,7 +590,7 @@ Clocks, resets and modes
 There are two modes: ``func``, and ``shift`` (scan shift), in which ``clk`` runs at
 100 MHz. The design is full scan with mux-D scan flops. There are 20 chains, of which
 chain 19 holds the ring clock domain and chains 0 to 18 the core, at most 1,000 flops a
-chain, so the core may have up to 19,000 flops. The synthesized netlist of the gated RTL at ``LANES = 5`` has 16,599. ``scan_en`` drives the test enable of
+chain, so the core may have up to 19,000 flops. The synthesized netlist of the gated RTL at ``LANES = 5`` has 16,588. ``scan_en`` drives the test enable of
 every clock gate. No chain ends on the first stage of a synchronizer.
 
 Clock gating
@@ -635,7 +635,7 @@ sign-off's port skew check holds every one of them within its limit of the mean 
      - reset or ``command_valid`` of the register file
      - 0.01%
    * - ``u_hidden_ingress``, ``u_logit_buffer``, ``u_statistics_unit``
-     - all of the unit's (331, 669, 2,160)
+     - all of the unit's (331, 660, 2,160)
      - reset or ``pass_clock_enable``
      - 86.9%
    * - ``u_gradient_unit``
@@ -651,7 +651,7 @@ sign-off's port skew check holds every one of them within its limit of the mean 
      - reset, a written word, or a fill word still in flight
      - 6.3%
    * - ``g_lane[l]``
-     - the lane (839 directly)
+     - the lane (837 directly, 844 in lane 0)
      - reset, a pass not idle, a fill word and one cycle after it
      - 87.0%
    * - ``u_fill_gate``
@@ -716,7 +716,7 @@ there as a difference once the change reaches an output within the run. It runs 
 RTL only, because in a netlist ``scan_en`` also selects the scan inputs.
 
 With both clocks running and no traffic after reset every gate is closed. The logic then
-draws power only in the clock pins of the 367 ``clk`` and 73 ``ring_clk`` registers on
+draws power only in the clock pins of the 366 ``clk`` and 73 ``ring_clk`` registers on
 the free clock, in the 12 first-level gates (the unit gates and ``g_lane[l]``), in the
 part of the clock tree that feeds these and the three memories on the free clock, and in
 the leakage of all logic. ``make idle-power`` measures it at TT on sign-off's extraction.
@@ -985,7 +985,7 @@ hardly change with it, so the total moves by about 6,600 cells a lane:
 
 The last row but one is the remainder of the total. Its main parts are the gradient unit
 (about 5,100 cells) and the hidden ingress (1,094). ``LANES = 5`` is the count nearest
-the 80,000 cells that the requirements plan for. The netlist at ``LANES = 5`` holds
+the 80,000 cells that the requirements plan for. The netlist at ``LANES = 5`` held
 15,931 registers and 11.0% SLVT cells.
 
 Outline
@@ -1243,7 +1243,7 @@ not give sign-off's SPEF: on every endpoint of run 023's layout it read hold at 
 7.4 ps, scan links 5.4 ps), more than the 6 ps margins. Since run 024 the route ECO
 therefore writes the routed layout as DEF in each round and extracts it with the open
 extractor, the rules and the cut resistances that sign-off uses
-(``flow/extract_rc.tcl``). On run 024's final layout that script gives sign-off's SPEF
+(``flow/extract_rc.tcl``). On run 024's final layout that script gave sign-off's SPEF
 byte for byte apart from its date line, so the margins after routing are taken on
 sign-off's wires and need not cover an extraction gap. The hand-off SPEF is the same
 extraction. The tree stage and global route still time on the tool's forecast, which
@@ -1386,9 +1386,11 @@ Padding tokens (release 1.3)
 ============================
 
 Release 1.3 adds one function to release 1.2, requested by the training software, and
-makes it as an ECO on release 1.2's routed database (commit ``7955e72``). Release 1.2's
-RTL, scripts, bench and cases stay as they are; the change is kept as patches in
-``eco/``, which ``make`` applies to a copy in ``build/eco/src``.
+makes it as an ECO (commit ``7955e72``) on the routed database of the base layout, which
+the flow builds from the committed RTL (run 040). The committed RTL, scripts, bench and
+cases stay as they are; the change is kept as patches in ``eco/``, which ``make``
+applies to a copy in ``build/eco/src``. Figures below that name run 026 were taken on
+the ECO's first layout, which was made on release 1.2's routed database.
 
 Function
 --------
@@ -1470,8 +1472,8 @@ flop's polarity.
 Cell delta and goals
 --------------------
 
-We synthesized the patched copy with release 1.2's script and settings (``make
-eco-synth``) before the first ECO run, and counted cells by unit:
+Before the first ECO run (run 026) we synthesized the patched copy with release 1.2's
+script and settings (``make eco-synth``) and counted cells by unit:
 
 .. list-table::
    :header-rows: 1
@@ -1518,32 +1520,35 @@ them as they are routed. The ECO's goals in its sign-off configuration
 Placement and why no start cell moves
 -------------------------------------
 
-The ``label`` flops lie on the core's west edge (x 3.7 to 12.2 um, y 92.9 to 108.8 um,
-with ``shard_offset[18]`` at 7.3, 92.1), near the sequencer's configuration registers
-that their subtractors read. The ``out_gradient`` flops lie in the east, at x 194.3 to
-201.8 um, y 32.9 to 36.5 um. The padding detect and the offset gate go beside the
-``label`` flops, the 16 masking gates beside the ``out_gradient`` flops, and the four
-repeaters at even steps on the 255 um between the two groups.
+In the base layout (run 040) the ``label`` flops lie on the core's west edge (x 3.8 to
+12.5 um, y 89.9 to 105.6 um, with ``shard_offset[18]`` at 5.5, 89.4), near the
+sequencer's configuration registers that their subtractors read. The ``out_gradient``
+flops lie in the east, at x 203.5 to 206.6 um, y 58.3 to 62.9 um. These are cell
+origins in the final DEF. The padding detect and the offset gate go beside the ``label``
+flops, the 16 masking gates beside the ``out_gradient`` flops, and the four repeaters at
+even steps on the 237 um (Manhattan) between the centres of the two groups.
 
-In a 20 x 30 um window around the ``label`` flops 43% of the placed area is fill, and in
-a 20 x 14 um window around the ``out_gradient`` flops 48% (release 1.2's final DEF), so
-each new cell finds free sites next to the cells that it joins. The repeaters' sites on
-the straight line between the two groups fall between the lanes and the statistics
-banks. The legalizer put no new cell more than 1.4 um (Manhattan) from the site that
-the script asked for. The ECO starts from the
+The plan found 43% of the placed area to be fill in a 20 x 30 um window around the
+``label`` flops and 48% in a 20 x 14 um window around the ``out_gradient`` flops
+(release 1.2's final DEF), so that each new cell would find free sites next to the cells
+that it joins. On the base layout the legalizer put every new cell within 1.1 um
+(Manhattan) of the site that the script asked for, except two repeaters whose sites on
+the straight line between the two groups fall in the lane band: ``eco_padding_buffer_1``
+moved 2.9 um in lane 2's column, and ``eco_padding_buffer_2`` 6.8 um south in lane 4's,
+because no site was free nearer. The ECO starts from the
 routed database before fill. Every existing cell that is not FIXED is set LOCKED for the
 legalization of the new cells and gets its own status back afterwards, and the route
 ECO's hold buffers are legalized the same way, so only new cells move. Fill is placed
 again afterwards into what is left. No flop is added, so the clock tree and the scan
 chains keep their cells and order. Sign-off's frozen check compares every start cell's
-place and master with release 1.2's final DEF.
+place and master with the base layout's final DEF.
 
 Timing
 ------
 
 The plan's estimates came from release 1.2's layout with sign-off's SS extraction and
 ``func.sdc`` (5% OCV, 30 ps setup uncertainty). The figures after the ECO come from the
-same query on the ECO's layout with its own sign-off extraction (run 026):
+same query on the ECO's first layout with its own sign-off extraction (run 026):
 
 .. list-table::
    :header-rows: 1
@@ -1581,19 +1586,22 @@ after the mask; with it, the path arrives about 970 ps after the edge, and its s
 still far above the goal of +30 ps. The repeaters' output slews are 39 to 51 ps at SS.
 
 Hold at FF gets shorter on two kinds of path, because the change unloads nets. Each
-``out_gradient`` flop's QN net keeps only its scan link and one masking gate, so the
-16 scan links into the next flop's SI lost 10 to 13 ps of hold slack (21.5 to 27.1 ps
-in release 1.2, 11.2 to 14.6 ps after the ECO). ``shard_offset[17]`` keeps the old D
-net alone and gains 1 ps. Every path through a new cell has at least 38 ps at FF. The
-route ECO checks every path again on a fresh extraction and pads any under its margin
-(Hold repair); its first round found none.
+``out_gradient`` flop's QN net keeps only its scan link and one masking gate. In run 026
+the 16 scan links into the next flop's SI lost 10 to 13 ps of hold slack (21.5 to
+27.1 ps in release 1.2, 11.2 to 14.6 ps after the ECO), ``shard_offset[17]``, which keeps
+the old D net alone, gained 1 ps, and every path through a new cell had at least 38 ps
+at FF. The route ECO checks every path again on a fresh extraction and pads any under
+its margin (Hold repair). Its first round found none, on release 1.2's layout and on the
+base layout.
 
-Area and power: 27 cells against release 1.2's 90,781 placed instances. The detect and
+Area and power: 27 cells against the base layout's 92,611 placed instances without
+fill, tap and decap cells (run 040). The detect and
 the repeaters switch when a token's label is taken, once a token. The masking gates sit
 on the gradient data and switch with every rounded gradient, a few microwatts each at the
-workload's rate. The power goal of at most 44.1 mW on the workload at TT (release 1.2:
-43.85 mW) leaves 0.25 mW; sign-off measures it on the ECO's netlist with the patched
-bench's activity, and the idle power check runs on the ECO's layout too.
+workload's rate. The power goal of at most 44.1 mW on the workload at TT was set
+0.25 mW above release 1.2's 43.85 mW (run 025). Sign-off measures it on the ECO's
+netlist with the patched bench's activity, and the idle power check runs on the ECO's
+layout too.
 
 Derivative: eight lanes
 =======================
@@ -1620,7 +1628,8 @@ from the release 1.3 generator with eight lanes. The 5-lane cases stay as they a
 Sizes
 -----
 
-Both netlists come from the same synthesis script at the slow corner (run 028).
+Both netlists come from the same synthesis script at the slow corner (``make eco-synth``
+and ``make lanes8-synth``).
 
 .. list-table::
    :header-rows: 1
@@ -1631,43 +1640,43 @@ Both netlists come from the same synthesis script at the slow corner (run 028).
      - ``LANES = 8``
      - Change
    * - lanes
-     - 31,115 (6,156 to 6,252 each)
-     - 49,840 (6,230 each)
-     - +18,725
+     - 31,133 (6,202 to 6,251 each)
+     - 49,856 (6,232 each)
+     - +18,723
    * - merge unit
-     - 25,881
-     - 25,894
-     - +13
+     - 25,691
+     - 25,947
+     - +256
    * - statistics unit
-     - 14,615
-     - 15,590
-     - +975
+     - 14,484
+     - 15,667
+     - +1,183
    * - gradient unit
-     - 5,284
-     - 5,858
-     - +574
+     - 5,270
+     - 5,847
+     - +577
    * - logit buffer
-     - 2,048
+     - 2,007
      - 2,226
-     - +178
+     - +219
    * - hidden ingress
-     - 1,126
-     - 1,125
-     - -1
+     - 1,123
+     - 1,130
+     - +7
    * - weight loader, sequencer, register file, ring node, synchronizers
-     - 1,623
-     - 1,619
-     - -4
+     - 1,624
+     - 1,635
+     - +11
    * - top level
-     - 1,568
-     - 1,506
-     - -62
+     - 1,558
+     - 1,493
+     - -65
    * - total
-     - 83,260
-     - 103,658
-     - +20,398
+     - 82,890
+     - 103,801
+     - +20,911
 
-The derivative has 20,747 registers and 8.5% SLVT cells. Its 103,658 cells are under
+The derivative has 20,736 registers and 10.3% SLVT cells. Its 103,801 cells are under
 the 110,000 that sign-off handles in one level on this machine, and under the limit of
 198,000. The statistics and gradient units grow with the lane count because each reads
 and holds one logit a lane.
@@ -1847,7 +1856,7 @@ bank and the merge unit in the north-east corner, about 307 and 319 um from the 
 
 The estimate adds the longer trunk (about 40 um more of buffered wire on M5 and above,
 about 30 ps at SS) to the 5-lane figure, and assumes that the leaf level absorbs the 25%
-more registers (20,747 against 16,599 in release 1.3's netlist) and the six more
+more registers (20,736 against 16,588 in release 1.3's netlist) and the six more
 macros. It is an estimate only, and the routed derivative's extracted figures replace
 it. The macros need 50 ps of input hold each.
 
@@ -1911,19 +1920,21 @@ Idle power at eight lanes
 -------------------------
 
 Idle logic power is made up as in the 5-lane block (`Clock gating`_). At eight lanes the
-same 367 ``clk`` and 73 ``ring_clk`` registers stay on the free clock (in both
+same 366 ``clk`` and 73 ``ring_clk`` registers stay on the free clock (in both
 synthesized netlists), so their clock pins and the tree leaves that feed them, with the
 three memories on the free clock, are unchanged. Three more lane gates take the free
 clock, 15 first-level gates in place of 12, and the nets that reach the lane gates run
 along a lane band 1.6 times as wide (166 um against 104 um). The rest of the tree above
 the leaves spans a core whose half perimeter is 1.137 times the 5-lane core's (455.7
-against 400.8 um). Leakage follows the cell count (103,658 against 83,260), 1.245, and the
-register count grows by about the same ratio (20,747 against 16,599). The
-5-lane figures are release 1.2's layout in ``make idle-power``, with each running clock
-buffer counted with the net that it drives. ``make idle-power-split`` runs that step and
-``scripts/idle_power_split.py``, which generates the table and the limit below from the
-step's report and a buffer list of the same power run. It fails when they differ from
-this document, and ``IDLE_POWER_SPLIT_UPDATE=1`` writes them in.
+against 400.8 um). Leakage follows the cell count of the netlists of run 028 (103,658
+against 83,260), 1.245, the ratio that ``scripts/idle_power_split.py`` holds, and the
+register count grows by about the same ratio (20,736 against 16,588). The 5-lane
+figures were measured by ``make idle-power`` on release 1.2's layout, with each running
+clock buffer counted with the net that it drives. ``make idle-power-split`` runs that
+step on the base layout and ``scripts/idle_power_split.py``, which generates the table
+and the limit below from the step's report and a buffer list of the same power run. It
+fails when they differ from this document, and ``IDLE_POWER_SPLIT_UPDATE=1`` writes them
+in.
 
 .. Generated by scripts/idle_power_split.py, do not edit by hand (make idle-power-split).
 

@@ -1,4 +1,4 @@
-# PADDING TOKEN ECO ON RELEASE 1.2'S ROUTED DATABASE
+# PADDING TOKEN ECO ON THE BASE LAYOUT'S ROUTED DATABASE
 # The gradient unit's label flops give the padding detect, which forces the top
 # bit of the shard offset and masks each rounded gradient on its way to the beat
 # and FIFO registers (doc/specification.rst, Padding tokens). No cell is removed

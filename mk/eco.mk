@@ -1,9 +1,10 @@
-# RELEASE 1.3: PADDING TOKENS AS AN ECO ON RELEASE 1.2
-# Release 1.2's sources stay as committed. eco/*.patch holds the change to the
+# RELEASE 1.3: PADDING TOKENS AS AN ECO ON THE BASE LAYOUT
+# The committed sources stay as they are. eco/*.patch holds the change to the
 # RTL, the model, the bench and the cases; the copy in build/eco/src is the
 # committed sources with those patches applied (scripts/eco_copy.py). The copy
 # is synthesized for the equivalence check, and flow/eco_padding.tcl makes the
-# change on release 1.2's routed database.
+# change on the base layout's routed database, which the flow builds from the
+# committed RTL.
 ECO_DIR = build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
@@ -39,8 +40,8 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.key $(ECO_SRC)/design.json
 eco-synth: $(ECO_DIR)/synth.v
 
 # THE LAYOUT ECO
-# It starts from release 1.2's routed database before fill, so it runs again
-# when release 1.2's routing or a script of the ECO changes.
+# It starts from the base layout's routed database before fill, so it runs again
+# when the base layout's routing or a script of the ECO changes.
 $(ECO_DIR)/layout.key: $(FLOW_DIR)/route.key FORCE
 	$(call stage_key,eco layout,$(FLOW_DIR)/route.key $(ECO_INPUTS))
 
@@ -60,7 +61,7 @@ eco-equivalence: $(ECO_DIR)/flow/final.def $(ECO_DIR)/synth.v
 .PHONY: eco-equivalence
 
 # CONTINUOUS INTEGRATION AND SIGN-OFF STEPS
-# The patched bench, the ECO on release 1.2's routing and its equivalence join
+# The patched bench, the ECO on the base layout's routing and its equivalence join
 # CI; make signoff adds the ECO's whole sign-off and its own checks.
 step-eco-bench: $(SIGNOFF_MEMORY_VIEWS) eco-copy
 	$(MAKE) --no-print-directory eco-cases-compare
@@ -75,8 +76,8 @@ step-eco-equivalence:
 step-eco-signoff: $(SIGNOFF_MEMORY_VIEWS) eco-copy eco-synth eco-layout
 	signoff run $(ECO_CONFIG) -j $(CI_THREADS) $(SIGNOFF_FLAGS)
 
-# The ECO's layout against the same limits as release 1.2's; its bit-sliced
-# sites are release 1.2's, since no start cell moves.
+# The ECO's layout against the same limits as the base layout; its bit-sliced
+# sites are the base layout's, since no start cell moves.
 step-eco-layout-checks:
 	status=0; \
 	scripts/slvt_share $(ECO_DIR)/flow/final.def || status=1; \
@@ -105,9 +106,9 @@ step-eco-idle-power: eco-copy
 	step-eco-scan-shift step-eco-xprop step-eco-idle-power
 
 # OVERFLOW EDGES
-# Where release 1.2's global route overflow lies, and which of the nets that the
-# ECO changed cross it. The ECO's incremental routes add no congestion marker, so
-# release 1.2's report is the final one.
+# Where the base layout's global route overflow lies, and which of the nets that
+# the ECO changed cross it. The ECO's incremental routes add no congestion marker,
+# so the base layout's report is the final one.
 eco-overflow: $(ECO_DIR)/flow/final.def
 	python3 scripts/overflow_edges.py $(FLOW_DIR)/orfs/reports/asap7/xent_shard/base/congestion.rpt \
 	  --base $(FLOW_DIR)/final.def --changed $(ECO_DIR)/flow/final.def | tee $(ECO_DIR)/overflow.txt
@@ -115,7 +116,7 @@ eco-overflow: $(ECO_DIR)/flow/final.def
 .PHONY: eco-overflow
 
 # PICTURE
-# The ECO's cells and changed wires over release 1.2's layout and overflow edges
+# The ECO's cells and changed wires over the base layout and its overflow edges
 ECO_IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef fakeram7_256x256.lef)
 

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
-# Every view is written into build/handoff from the released layout, which since
-# release 1.3 is the ECO's final layout on release 1.2's routing. The 8-lane
-# derivative passes its own folder, layout and RTL (mk/lanes8_handoff.mk).
+# Every view is written into build/handoff from the 5-lane block's layout, which
+# since release 1.3 is the ECO's final layout on the base layout's routing. The
+# 8-lane derivative passes its own folder, layout and RTL (mk/lanes8_handoff.mk).
 HANDOFF_DIR ?= build/handoff
 HANDOFF_DEF ?= build/eco/flow/final.def
 HANDOFF_GDS ?= build/eco/flow/final.gds

@@ -4,8 +4,8 @@ routing differs from the start layout, over the start layout's cells.
 
     scripts/eco_image.py START.def ECO.def CONGESTION_RPT OUT.png [--prefix eco_]
 
-Release 1.2's overflow edges are drawn too, so that a changed net that crosses
-one can be seen.
+The start layout's overflow edges are drawn too, so that a changed net that
+crosses one can be seen.
 """
 import argparse
 import os
