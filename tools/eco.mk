@@ -1,9 +1,9 @@
 # RELEASE 1.3 ECO COMMANDS
 # Synthesis of the patched copy for the equivalence check, and the layout ECO on
-# release 1.2's routed database; mk/eco.mk decides when each runs.
+# the base layout's routed database; mk/eco.mk decides when each runs.
 
 # SYNTHESIS OF THE PATCHED COPY
-# The same gatesyn script and settings as release 1.2's synthesis, on the copy's RTL.
+# The same gatesyn script and settings as the base synthesis, on the copy's RTL.
 ECO_SYNTHESIS_COMMAND = FLOW_HOME=$(FLOW_HOME) \
 	SYNTH_TOP=xent_shard \
 	SYNTH_FILES="$(ECO_RTL_FILES)" \
@@ -15,10 +15,10 @@ ECO_SYNTHESIS_COMMAND = FLOW_HOME=$(FLOW_HOME) \
 	$(SYNTHESIS) tools/synth.tcl
 
 # LAYOUT ECO
-# The stock flow's variant "eco" holds the ECO's databases beside release 1.2's.
-# flow/eco_padding.tcl runs in laypnr on a copy of release 1.2's routed database
-# (5_2_route.odb, before fill); the stock flow then places fill, writes the
-# final database and merges the GDS, as for release 1.2.
+# The stock flow's variant "eco" holds the ECO's databases beside the base
+# layout's. flow/eco_padding.tcl runs in laypnr on a copy of the base layout's
+# routed database (5_2_route.odb, before fill); the stock flow then places fill,
+# writes the final database and merges the GDS, as for the base layout.
 ECO_RESULTS_ABS = $(abspath $(FLOW_DIR)/orfs/results/asap7/xent_shard/eco)
 ECO_LOGS_ABS = $(abspath $(FLOW_DIR)/orfs/logs/asap7/xent_shard/eco)
 ECO_REPORTS_ABS = $(abspath $(FLOW_DIR)/orfs/reports/asap7/xent_shard/eco)
