@@ -2022,14 +2022,25 @@ the flow's SDC, in which ``scan_en`` is free. On run 034's layout this view read
      - Reason
    * - cells with a pin in a clock network (tree buffers and inverters, clock gates,
        registers)
-     - the tree's insertion delay and skew must stay as routed; the tree is built from
-       LVT cells, and run 034 has no SLVT cell in it
+     - the tree's insertion delay and skew must stay as routed and trimmed; the tree is
+       built from LVT cells, and only the trim below gives it SLVT ones
    * - fill, tap and decap cells
      - they hold no logic and have no Liberty view, so no analysis counts their leakage
    * - cells whose swap takes any setup path under 35 ps at SS
      - sign-off must keep 30 ps at SS
    * - drivers of a slew or load violation that the swap brings
      - sign-off checks the Liberty limits
+
+Before any swap, the stage trims the clock tree where its latest sinks come too late.
+Every clock sink that arrives later than 378 ps at SS (``CLOCK_TRIM_LATEST``, 2 ps under
+the 380 ps insertion limit) has the LVT buffers that feed it swapped to their SLVT twins,
+from its leaf buffer up to the last buffer none of whose sinks arrives more than 12 ps
+earlier (``CLOCK_TRIM_WINDOW``). The rest of the tree stays as routed. The stage fails if
+a sink still arrives later than 378 ps, after the trim or at the end, or if the trim
+leaves hold at FF more than 0.5 ps worse. On run 040's layout the latest sink arrived at
+388.6 ps, under a sub-branch of lane 5's gate that the tree builder fed through four
+levels of BUFx4 and BUFx8 buffers. The trim took 7 buffers there and in lane 1 to SLVT,
+and the latest sink came to 376.9 ps with setup (52.6 ps) and hold (6.3 ps) unchanged.
 
 Each swap must leave every setup path at least 35 ps at SS on the view above
 (``LEAKAGE_SETUP_KEEP``). That is 5 ps over the 30 ps that sign-off must keep, which covers
@@ -2042,7 +2053,8 @@ Cells are swapped in tiers of slack (200, 120, 80, 60, 45 and 35 ps), so that th
 most slack go first, and each tier is timed after the one before. A path that falls under
 35 ps takes back the tier's cells on it. ``scripts/swap_check`` then compares the routed
 DEF with the swapped one line by line (``make step-lanes8-layout-checks``): only masters
-may differ, each from an SLVT cell to its LVT twin. The swapped netlist is proved equal to
+may differ, each from an SLVT cell to its LVT twin, or from an LVT buffer to its SLVT twin
+where the stage's report lists it as trimmed. The swapped netlist is proved equal to
 the RTL as the routed one was (``make step-lanes8-equivalence-final``).
 
 On run 034's layout the stage swapped 6,039 of the 9,673 SLVT cells, and no path was left

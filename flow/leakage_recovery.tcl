@@ -22,9 +22,7 @@ foreach corner $::env(CORNERS) {
 }
 file delete $def
 
-# CANDIDATES
-# Cells with a pin in a clock network stay, so that the tree's insertion and
-# skew stay exactly as routed.
+# TWINS
 proc lvt_twin {master} {
   set name [regsub {_ASAP7_75t_SL$} [$master getName] {_ASAP7_75t_L}]
   return [$::db findMaster $name]
@@ -51,6 +49,100 @@ proc same_pins {slvt lvt} {
   return [expr {[$slvt getWidth] == [$lvt getWidth] && [$slvt getHeight] == [$lvt getHeight]}]
 }
 
+# CLOCK TRIM
+# A gated sub-branch whose every sink comes later than the trim point takes
+# SLVT twins on the buffers that feed it, from the leaf buffer up to the last
+# one whose sinks all lie within the window below the trim point, so that the
+# latest sinks come earlier and the rest of the tree stays as routed.
+set trim_ps $::env(CLOCK_TRIM_LATEST)
+set trim_window_ps $::env(CLOCK_TRIM_WINDOW)
+
+proc slvt_twin {master} {
+  set name [regsub {_ASAP7_75t_L$} [$master getName] {_ASAP7_75t_SL}]
+  return [$::db findMaster $name]
+}
+
+proc clock_loads {cell} {
+  set loads {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+      lappend loads $load
+    }
+  }
+  return $loads
+}
+
+# Earliest sink arrival below a clock buffer or gate
+proc earliest_below {cell} {
+  set name [get_full_name $cell]
+  if {[dict exists $::earliest $name]} { return [dict get $::earliest $name] }
+  set low 1e9
+  foreach load [clock_loads $cell] {
+    set load_cell [get_cells -of_objects $load]
+    if {[regexp {^(BUF|ICG)} [get_property $load_cell ref_name]]} {
+      set arrival [earliest_below $load_cell]
+    } else {
+      set arrival [get_property $load arrival_max_rise]
+    }
+    if {$arrival ne "" && $arrival < $low} { set low $arrival }
+  }
+  dict set ::earliest $name $low
+  return $low
+}
+
+set clock_sinks [get_pins -quiet [all_registers -clock_pins]]
+proc latest_sink {} {
+  set high 0
+  foreach pin $::clock_sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e10 && $arrival > $high} { set high $arrival }
+  }
+  return $high
+}
+
+set latest_before [latest_sink]
+set whs_trim_before [sta::worst_slack -min]
+set wns_trim_before [sta::worst_slack -max]
+set ::earliest {}
+set trimmed {}
+foreach sink $clock_sinks {
+  set arrival [get_property $sink arrival_max_rise]
+  if {$arrival eq "" || $arrival > 1e10 || $arrival <= $trim_ps} continue
+  set pin $sink
+  while 1 {
+    set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    if {![string match BUF*_ASAP7_75t_L [get_property $cell ref_name]]} break
+    if {[earliest_below $cell] < $trim_ps - $trim_window_ps} break
+    lappend trimmed [get_full_name $cell]
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
+set trimmed [lsort -unique $trimmed]
+foreach name $trimmed {
+  set cell [get_cells $name]
+  set master [[sta::sta_to_db_inst $cell] getMaster]
+  set slvt [slvt_twin $master]
+  if {$slvt eq "NULL" || ![same_pins $master $slvt]} {
+    error "clock trim: [$master getName] has no SLVT twin of the same footprint and pins"
+  }
+  replace_cell $cell [$slvt getName]
+  puts $report "trim $name [$master getName]"
+}
+set latest_after [latest_sink]
+set whs_trim_after [sta::worst_slack -min]
+puts $report [format "clock trim: %d buffers to SLVT, latest sink %.1f to %.1f ps (trim point %.1f ps),\
+ setup WNS %.1f to %.1f ps, hold WHS %.1f to %.1f ps" [llength $trimmed] $latest_before $latest_after $trim_ps \
+  $wns_trim_before [sta::worst_slack -max] $whs_trim_before $whs_trim_after]
+if {$latest_after > $trim_ps || $whs_trim_after < $whs_trim_before - 0.5} {
+  error [format "clock trim: latest sink %.1f ps against %.1f, hold WHS %.1f ps against %.1f" \
+    $latest_after $trim_ps $whs_trim_after $whs_trim_before]
+}
+
+# CANDIDATES
+# Cells with a pin in a clock network stay, so that the tree's insertion and
+# skew stay as the trim left them.
 set candidates {}
 set clock_cells 0
 set cells 0
@@ -64,8 +156,8 @@ foreach cell [get_cells *] {
   if {![string match *_ASAP7_75t_SL [$master getName]]} continue
   incr slvt_cells
   set on_clock 0
-  foreach pin [get_pins -of_objects $cell] {
-    if {[get_property $pin is_clock]} { set on_clock 1 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set on_clock 1 }
   }
   if {$on_clock} {
     incr clock_cells
@@ -224,8 +316,9 @@ foreach name [dict keys $swapped] {
 set wns_after [sta::worst_slack -max]
 set whs_after [sta::worst_slack -min]
 set limits_after [limit_violations]
-puts $report [format "after: setup WNS %.1f ps, hold WHS %.1f ps, %d slew and load violations" \
-  $wns_after $whs_after $limits_after]
+set latest_final [latest_sink]
+puts $report [format "after: setup WNS %.1f ps, hold WHS %.1f ps, %d slew and load violations, latest sink %.1f ps" \
+  $wns_after $whs_after $limits_after $latest_final]
 puts $report [format "swapped %d of %d SLVT cells, SLVT %d (%.1f%%), moved %d" \
   [dict size $swapped] $slvt_cells [expr {$slvt_cells - [dict size $swapped]}] \
   [expr {100.0 * ($slvt_cells - [dict size $swapped]) / $cells}] $moved]
@@ -234,9 +327,10 @@ foreach name [lsort [dict keys $swapped]] {
 }
 close $report
 # Hold can only read a little worse, where an LVT input loads its driver less.
-if {$moved || $wns_after < $keep_ps || $whs_after < $whs_before - 0.5 || $limits_after > $limits_before} {
+if {$moved || $wns_after < $keep_ps || $whs_after < $whs_before - 0.5 || $limits_after > $limits_before
+    || $latest_final > $trim_ps} {
   error "leakage recovery: moved $moved, setup WNS $wns_after ps, hold WHS $whs_after ps against $whs_before,\
-    $limits_after slew and load violations against $limits_before"
+    $limits_after slew and load violations against $limits_before, latest sink $latest_final ps"
 }
 
 file delete $spef

@@ -14,6 +14,7 @@ LANES8_CONFIG = signoff/xent_shard_lanes8.toml
 LANES8_FLOW_CONFIG = flow/lanes8/config.mk
 LANES8_FLOW_INPUTS = $(LANES8_FLOW_CONFIG) $(sort $(wildcard flow/lanes8/*.tcl))
 LANES8_RESULTS = $(LANES8_FLOW)/orfs/results/asap7/xent_shard/base
+LANES8_REPORTS = $(LANES8_FLOW)/orfs/reports/asap7/xent_shard/base
 LANES8_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' | \
 	sed 's#[^ ]*#$(LANES8_SRC)/&#g')
 
@@ -123,7 +124,7 @@ step-lanes8-layout-checks:
 	status=0; \
 	scripts/slvt_share $(LANES8_FLOW)/final.def || status=1; \
 	scripts/bitslice_share $(LANES8_FLOW)/final.def $(LANES8_RESULTS)/bitslice_sites.tsv || status=1; \
-	scripts/swap_check $(LANES8_FLOW)/5_route.def $(LANES8_FLOW)/5_4_leakage.def || status=1; \
+	scripts/swap_check --report $(LANES8_REPORTS)/5_4_leakage.rpt $(LANES8_FLOW)/5_route.def $(LANES8_FLOW)/5_4_leakage.def || status=1; \
 	CLOCK_TREE_OUT=$(LANES8_DIR)/clock_tree scripts/clock_tree_report $(LANES8_FLOW)/5_4_leakage.def || status=1; \
 	exit $$status
 

@@ -76,3 +76,8 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_rc.tcl
 # sign-off's extraction, 5 ps above the 30 ps that sign-off must keep.
 export LEAKAGE_SETUP_KEEP = 35
 export LEAKAGE_SLACK_TIERS = 200 120 80 60 45 35
+# Clock sinks later than this at the slow corner, 2 ps under the 380 ps
+# insertion limit, have the buffers of their late sub-branch trimmed to SLVT,
+# up to the one whose sinks reach 12 ps earlier.
+export CLOCK_TRIM_LATEST = 378
+export CLOCK_TRIM_WINDOW = 12
