@@ -14,7 +14,7 @@ ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("
 ECO_CONFIG = signoff/xent_shard_eco.toml
 ECO_INPUTS = flow/eco_padding.tcl flow/config.mk tools/eco.mk $(ROUTE_INPUTS) $(FINAL_INPUTS)
 
-.PHONY: eco-copy eco-synth eco-layout eco eco-bench eco-signoff
+.PHONY: eco-copy eco-synth eco-layout eco
 
 # THE COPY
 $(ECO_DIR)/src.key: FORCE
