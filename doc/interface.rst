@@ -462,9 +462,9 @@ padding token, so a vocabulary has at most 131,071 columns (0 to 131,070).
      - unchanged
 
 The padding token keeps its place in the stream, and ``grad_valid``, ``grad_last`` and
-the beat count are as for any token. Every other token's outputs are those of release
-1.2, the gradient of column 131,071 for an ordinary token included. Ports, the ring and
-the register map are unchanged.
+the beat count are as for any token. Every other token's outputs are those of the block
+without padding (the committed RTL), the gradient of column 131,071 for an ordinary token
+included. Ports, the ring and the register map are unchanged.
 
 
 Register ring
