@@ -6,11 +6,53 @@ xent_shard has had six releases. Release 1.0 is the first, release 1.1 added the
 clock gating, release 1.2 balanced the gated clock tree on extracted wires, release 1.3
 added padding tokens as an ECO on release 1.2's routed layout, release 1.4 added the
 8-lane derivative beside them, and release 1.5 recovers the derivative's leakage on its
-routed layout. Each release is one
-commit, and its record in ``runs/`` gives the release run on a fresh clone of it.
+routed layout. Each release is one commit, and its record in ``runs/`` gives the release
+run on a fresh clone of it. Since release 1.5 the RTL is mended at three ports, and all
+three layouts are new (run 040). No release run has been made of it yet.
 
 Releases
 ========
+
+Since release 1.5
+-----------------
+
+The RTL is mended at three ports (commit ``1845565``), each found with input that the
+interface specification allows:
+
+- Hidden stream. A pause of more than about 12 cycles before a token group's last three
+  beats let the results of tokens 0 to 2 land in the rows of a stale group, so the
+  forward pass hung or gave wrong partials, and the gradient pass wrong gradients. The
+  logit buffer now learns the group when token 0 gives word 255, ahead of every result
+  of the group.
+- Gradient port. Each beat was shown for one cycle and withdrawn for one, so a receiver
+  whose ``grad_ready`` answered ``grad_valid`` never took a beat and the block hung. The
+  port now holds its beat until ``grad_ready`` takes it, and can send one every cycle.
+  ``grad_ready`` goes through the load select to the port registers, the one input
+  besides the ring's that does not go straight to a flop.
+- Exchange. When ``link_remote_ready`` fell one cycle before the last LSE pulse, the
+  pulse and its write still came but STATUS said aborted. The last write now completes
+  the exchange.
+
+The bench's new runs ``hidden_pauses``, ``gradient_ready`` and ``last_lse_fall`` fail on
+release 1.5's RTL and pass on the mended RTL. The gradient sink now checks that an
+offered beat stays offered until taken, in place of the rule that ``grad_valid`` is never
+high in two cycles running. Sign-off's design check allows 12 bench runs, so the new
+runs follow the ``chip0`` and ``groups`` tests in those two runs.
+
+The three layouts were built anew (``runs/040-port-mends.rst``): the base layout of the
+committed RTL, release 1.3's ECO on it (27 cells, the same script), and the derivative
+with its leakage recovery, which now also trims the clock tree's late sub-branches to
+SLVT (7 buffers, latest sink 388.6 to 376.9 ps). ``make signoff
+SIGNOFF_FLAGS=--record`` ran on that build and gave SIGNOFF PASS on all three
+configurations. 30 of its 31 steps passed: the derivative's idle logic power is 1.232 mW
+against its limit of 1.229 mW, so the derivative is not signed off and the
+``lanes8_idle_power`` row is open again. The 5-lane layouts passed every check of the
+run.
+
+The register-crossing hold check now reads a STATUS that changes inside the read window,
+fails on a read-data register reloaded while the ring side samples it, and is a step of
+``make test`` and ``make signoff``. The 5-lane layout step of CI fails when the router's
+DRC report is missing.
 
 Release 1.5
 -----------
@@ -222,26 +264,30 @@ figures of the list above and of the targets table in the README.
 Open
 ----
 
-Two rows of ``signoff/pending`` stay open, one for each layout. Neither is a check that
-fails, and detailed routing ends with no violation in both.
+Three rows of ``signoff/pending`` are open. The overflow rows are no check that fails,
+and detailed routing ends with no violation in both layouts. The idle-power row is an own
+check that fails.
 
-- ``lanes8_global_route_overflow``: 139 tracks on 125 edges (run 034), 55 in the lanes'
-  accumulators and align-and-sum stages (34 of them along bit-slice slot 7), 30 on the
-  merge unit's nets, 28 top level and 25 in the statistics unit. Three attempts were
-  built (runs 033, 034 and 037), and the third was not kept. Two placements that differ
-  by 0.12 um in the held rows gave 139 and 172 tracks.
-- ``global_route_overflow``, the 5-lane layouts' row, below.
+- ``lanes8_idle_power``: 1.232 mW at TT on run 040's derivative against 1.229 mW. The
+  dynamic part rose from 1.046 to 1.086 mW against run 038's layout and the leakage from
+  0.144 to 0.145 mW. With every gate closed the dynamic part is the free-running clock
+  network, whose insertion grew from 355.2 to 377.0 ps at SS on the new tree. No fix
+  was tried.
 
-- Global routing ends with 51 tracks of overflow against the router's adjusted
-  capacity (19 on M6, 15 on M4, 12 on M2, runs 023 and 024), against 28 in release 1.1
-  and 27 in release 1.0. Detailed routing ends with no violation. The 49 edges lie in
-  the lane band between x 17 and 110 um, 15 of them on top-level nets between the lanes
-  and the logit buffer and 10 tracks in lane 4's accumulator (run 026, ``make
-  eco-overflow``). The ECO's incremental routes add no marker. One ECO net, the second
-  padding repeater's output, crosses two of the edges.
-- Three attempts are recorded: sparser supply stacks (worse, run 015), a placement
-  density of 56% (103 to 35 tracks, run 016) and the accumulator's slice columns folded
-  from the east end of each lane (35 to 27, run 017).
+- ``global_route_overflow``: 127 tracks on 114 edges on the base layout of run 040, 62
+  of them top level between the lanes and the east units and 33 along lane 0's
+  accumulator. Release 1.2's layout had 51 (runs 023 to 027), release 1.1's 28 and
+  release 1.0's 27. Three attempts are recorded: sparser supply stacks (worse, run 015),
+  a placement density of 56% (103 to 35 tracks, run 016) and the accumulator's slice
+  columns folded from the east end of each lane (35 to 27, run 017). The new placement
+  of the mended RTL was not worked on.
+- ``lanes8_global_route_overflow``: 275 tracks on 251 edges on run 040's derivative, 109
+  top level, 53 on the merge unit's nets and 111 in the lanes. Run 034's placement had
+  139 after three attempts (runs 033, 034 and 037; the third was not kept), and two
+  placements that differ by 0.12 um in the held rows gave 139 and 172 tracks.
+
+A release run on a fresh clone of the mended RTL has not been made. Run 040's sign-off
+ran on the build in which its layouts were made.
 
 Known weaknesses
 ================
@@ -343,8 +389,27 @@ Each of these is within its limit.
   which the specification keeps so that every gated register holds the value it
   would hold without its gate.
 - The full-queue case of the ``partial`` run depends on today's sizes (a gradient queue
-  of 8 beats, two beats a token at ``LANES = 5``). If they change it still passes, but
-  no longer reaches the full queue.
+  of 8 beats beside the one beat that the port holds, two beats a token at ``LANES =
+  5``). If they change it still passes, but no longer reaches the full queue. The port
+  mend moved its second hold one beat earlier, after a mutant that ends every token at
+  its first gradient beat survived the bench.
+- The new runs of the port mends ride on the ``chip0`` and ``groups`` runs, because
+  sign-off's design check allows 12 runs. A failure of ``gradient_ready`` therefore hides
+  ``last_lse_fall`` in the same run.
+- STATUS bit 0's bound of ``116 + 12 * LANES`` cycles after the last hidden beat comes
+  from the RTL and was measured at ``LANES = 5`` only (176 cycles).
+- The register-crossing bench drives the register file's status input from a counter
+  that steps every core cycle, the harshest case for a reload, not from the sequencer.
+  No configuration write can land inside a read window, because the ring carries one
+  packet at a time.
+- The CI layout steps read an empty router DRC report as no violation, which is what a
+  clean route leaves, and rely on make stopping at a route stage that fails.
+- The 5-lane idle logic power is 1.128 mW on the base layout and 1.127 mW on the ECO's,
+  against its limit of 1.13 mW (1.105 mW on release 1.2's layout), and the derivative's
+  latest clock sink is at 377.0 ps against 380 ps after the trim.
+- ``make idle-power-split``, whose table in the specification derives the derivative's
+  limit of 1.229 mW from release 1.4's 5-lane layout, was not run on the new layouts,
+  so that table is not theirs.
 - The kit's memory views carry placeholder power, which sign-off would add to the
   specified memory power. The drop analysis reads copies without it
   (``scripts/memory_views.py``), so the memories count exactly their specified power.
@@ -368,3 +433,7 @@ failing test. Each change since is named by its reason:
   added ``hid_pass``, ``wgt_pass``, ``LAST_LANES`` and the ring answer status and raised
   INFO's version to 2
 - the clock gating of release 1.1 (release 1.0's power analysis, run 019)
+- the port mends of commit ``1845565``: the logit buffer's group named at token 0's
+  word 255, the gradient port holding its beat, and the last LSE completing an exchange
+  in the cycle of the abort (the bench runs ``hidden_pauses``, ``gradient_ready`` and
+  ``last_lse_fall``)
