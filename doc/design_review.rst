@@ -282,11 +282,11 @@ the same way and not built either (rows 54 to 61).
        ``out_gradient`` QN net keeps only its scan link and one gate, so the 16 scan
        links into the next SI run faster, and ``shard_offset[17]``'s D net loses a load.
      - medium
-     - Hold on these paths is measured before and after: the scan links fall from 21.5
-       to 27.1 ps to 11.2 to 14.6 ps at FF, above the 6 ps register margin;
-       ``shard_offset[17]`` gains 1 ps. The route ECO pads any path under its margin.
-     - the path query of run 026 on sign-off's FF extraction; sign-off's slack check in
-       both modes; ``make step-eco-scan-shift``
+     - Hold on these paths is measured before and after: the scan links fall from 25.1
+       to 32.1 ps to 12.4 to 13.8 ps at FF, above the 6 ps register margin;
+       ``shard_offset[17]`` loses 0.1 ps. The route ECO pads any path under its margin.
+     - sign-off's FF timing of the base layout and the ECO in run 040; sign-off's slack
+       check in both modes; ``make step-eco-scan-shift``
    * - 25
      - The repeaters were placed on a straight line with no check of what lies there,
        and the plan gave no slew or load figure for a new driver.
@@ -327,7 +327,7 @@ the same way and not built either (rows 54 to 61).
      - low
      - The power note is corrected. Sign-off measures power on the ECO's netlist with
        the patched bench's activity, and the idle power check runs on the ECO's layout.
-     - sign-off's power check in run 026 (43.854 mW); ``make step-eco-idle-power``
+     - sign-off's power check in run 040 (43.920 mW); ``make step-eco-idle-power``
    * - 30
      - The argument that a set bit 18 keeps the label out of every shard rested on a
        column count of 4,096 x 8, a workload figure rather than the hardware's.

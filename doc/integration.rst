@@ -17,9 +17,8 @@ layout, and checks each one (``build/handoff/checks.txt``). It builds the layout
 when the build folder holds none, and ``make signoff`` runs it on the same build as the
 sign-off. Since release 1.3 the views come from the ECO's layout, which is the base
 layout of the committed RTL (run 040) with 27 cells added and none moved. The figures in
-these notes come from the ECO's layout on release 1.2's routing (run 026) and its whole
-sign-off run ``full15``; release 1.2's own layout (run 024, ``full13``) differs only
-where a note says so.
+these notes come from the ECO's layout of run 040 and its whole sign-off; the base layout
+of run 040 differs only where a note says so.
 The 8-lane derivative's views are built the same way (`Eight-lane derivative`_).
 
 .. list-table::
@@ -60,7 +59,7 @@ models leave out the crossing bounds (``set_max_delay`` to the other clock), whi
 model writer cannot carry, and ``scan_en``, which the functional mode holds low.
 
 In shift the hand-off SDC holds ``scan_en`` at 1 on the SE pin of every scan flop
-(16,599 pins) instead of at the port. The kit's clock gate has a falling-only clock arc
+(16,588 pins) instead of at the port. The kit's clock gate has a falling-only clock arc
 whose condition is true once its SE pin is held at 1, and OpenSTA then disables the
 gate's default arc, so with ``scan_en`` held at the port no rising edge would pass any
 of the 52 clock gates. The gates' SE pins are therefore left free, and every register
@@ -99,10 +98,10 @@ Clocks
      - M5
 
 Insertion delay and skew over every clock pin, memories included, from extracted
-parasitics (``make step-eco-layout-checks`` on the ECO's layout of run 026; release
-1.2's layout of run 024 gave 0.1 to 0.3 ps less on ``clk``, because the ECO's router
-rerouted the ``clk`` net from the port to the root). The neighbours launch their ports
-from the same root, so they must allow for these:
+parasitics (``make step-eco-layout-checks`` on the ECO's layout of run 040; the base
+layout gave 0.2 ps less insertion and skew on ``clk`` at TT, and the same figures at SS
+and FF). The neighbours launch their ports from the same root, so they must allow for
+these:
 
 .. list-table::
    :header-rows: 1
@@ -114,28 +113,28 @@ from the same root, so they must allow for these:
      - ``ring_clk`` insertion
      - ``ring_clk`` skew
    * - SS
-     - 316.1 ps
-     - 34.5 ps
-     - 91.7 ps
-     - 0.9 ps
+     - 340.0 ps
+     - 35.5 ps
+     - 80.4 ps
+     - 1.5 ps
    * - TT
-     - 234.0 ps
-     - 33.1 ps
-     - 67.3 ps
-     - 1.0 ps
+     - 249.8 ps
+     - 31.9 ps
+     - 59.4 ps
+     - 1.2 ps
    * - FF
-     - 187.3 ps
-     - 31.7 ps
-     - 53.5 ps
+     - 199.6 ps
+     - 29.6 ps
+     - 46.9 ps
      - 1.2 ps
 
 Release 1.1 published 205.2 ps of insertion at SS from a report that read no wire
 parasitics. Its layout had 335.8 ps at SS, 245.1 ps at TT and 195.3 ps at FF (run 022).
 
 The mean ``clk`` arrival at the port registers, counted from the clock pin with the
-sign-off's input transition, is 277 ps at SS, 202 ps at TT and
-159 ps at FF, and no port register is more than 20 ps from it
-(sign-off run ``full15``, as in ``full13``). The port registers lie on five branches: the free tree, the
+sign-off's input transition, is 296 ps at SS, 216 ps at TT and 171 ps at FF, and no port
+register is more than 20 ps from it (sign-off of run 040, on the ECO's layout as on the
+base layout). The port registers lie on five branches: the free tree, the
 pass gate (``hid_ready``), the gradient gate (the gradient port's outputs), the merge
 gate (the link's outputs and LSE report) and the weight loader's gate. The memory clock pins hang on the register tree, so the
 block has no separate macro tree to balance against.
@@ -158,9 +157,9 @@ Every gate's test enable is ``scan_en``, so every gate is open in ``shift``, and
 against the gate's own clock pin, which is earlier than the registers behind it; the
 chip's timing must keep gating checks enabled. The gates open for the work each unit
 does and close when the block is idle: with the clocks running and no traffic after
-reset every gate is closed, and the block's logic draws 1.105 mW at TT (``make
-idle-power`` in release 1.2's release run, run 025, and ``make step-eco-idle-power`` on
-the ECO's layout of run 026), against 18.3 mW in release 1.0. On the workload the block
+reset every gate is closed, and the block's logic draws 1.127 mW at TT (``make
+step-eco-idle-power`` on the ECO's layout of run 040, and 1.128 mW by ``make idle-power``
+on the base layout), against 18.3 mW in release 1.0. On the workload the block
 draws 43.9 mW at TT, the memories counted at their specified 16.0 mW.
 
 
@@ -254,9 +253,9 @@ centred on the die: 10 columns, ``VDD`` first, from x = 10.9 um, and rows at y =
 82.2 and 132.2 um. Each bump feeds the M9 straps under its pad, at the bump's height
 (the feed points are listed under ``[power]`` in ``signoff/xent_shard.toml``). The
 memories count their specified power (1.0, 1.6 and 2.8 mW). At the workload's 43.9
-mW the static drop is 1.19% on ``VDD`` and 0.55% on ``VSS``, of the block's share
-of 2% (14 mV at the typical 0.7 V, sign-off runs ``full13`` and ``full15``). A chip whose bumps stand
-elsewhere over the block must analyse the drop again.
+mW the static drop is 1.34% on ``VDD`` and 0.54% on ``VSS``, of the block's share
+of 2% (14 mV at the typical 0.7 V, sign-off of run 040 on the base and the ECO's
+layout). A chip whose bumps stand elsewhere over the block must analyse the drop again.
 
 
 Hold margins
@@ -283,8 +282,8 @@ taken after routing on sign-off's own extraction at FF:
      - flat timing inside a chip reads hold a few ps worse than the block alone
 
 A path keeps its margin only where it has at least 100 ps of setup slack to give. The
-worst hold in sign-off runs ``full13`` and ``full15`` is +7.6 ps at FF, on a scan link inside the
-hidden-state ingress (``bcast_data[22]`` to ``bcast_data[20]``). Release 1.2's first
+worst hold in the sign-off of run 040 is +7.8 ps at FF, on a scan link inside the merge
+unit's adder (``s2_sum[20]`` to ``s2_sum[4]``). Release 1.2's first
 layout (run 023) timed its route ECO on the place-and-route tool's own extraction,
 which read hold at FF up to 8.2 ps better than sign-off's; since run 024 the ECO
 extracts as sign-off does, so the margins hold on sign-off's wires.
@@ -454,9 +453,9 @@ The interface specification gives each rule in full and the merge latency that f
 Known weaknesses
 ================
 
-* Global routing of runs 023 and 024 ends 51 tracks over the router's adjusted capacity
-  (28 in release 1.1). Detailed routing ends with no violation, and sign-off's routing
-  and DRC checks pass.
+* Global routing of run 040 ends 127 tracks over the router's adjusted capacity
+  (51 in release 1.3, 28 in release 1.1). Detailed routing ends with no violation, and
+  sign-off's routing and DRC checks pass.
 * The memories' timing views are typical only (see above), so every figure on a path
   through a memory is an estimate.
 * A chip whose bumps stand elsewhere over the block must analyse the static drop again
@@ -469,14 +468,14 @@ Eight-lane derivative
 The derivative is the block at ``LANES = 8``, added in release 1.4. Its function, top module,
 ports, clocks, modes, SDC and port budgets are release 1.3's, so everything above holds
 for it except the layout figures named in this section. It is built from its own copy of
-the sources and its own layout settings (specification, Derivative: eight lanes). Since
-release 1.5 it is signed off as the 5-lane block is, with its global-route overflow open
-(see Open items below).
+the sources and its own layout settings (specification, Derivative: eight lanes). Its layout
+of run 040 passes sign-off and every own check but one: its idle logic power is 1.232 mW
+against its limit of 1.229 mW, so it is not signed off (see Open items below).
 
 A chip team that places the derivative in place of the 5-lane block changes the outline
 and the pin positions, loads six more memories of the same kinds, analyses the drop on
 its own bump array, budgets the boundary against a later clock arrival, and allows for
-longer scan shifts. Every figure of release 1.5's layout is in `Derivative figures`_.
+longer scan shifts. Every figure of its layout of run 040 is in `Derivative figures`_.
 
 Views of the derivative
 -----------------------
@@ -589,23 +588,23 @@ Scan chains
 -----------
 
 The derivative keeps the 20 chains and their ports. Chains 0 to 18 hold the ``clk``
-flops and chain 19 every ``ring_clk`` flop, shifted at 100 MHz. The core chains hold
-1,086 flops, within the derivative's own bound of 1,100 (specification, Derivative: eight
-lanes), against 870 and a bound of 1,000 in the 5-lane block. A pattern shifts for as
-many cycles as the longest chain holds flops, so the chip's scan test takes about 25%
-longer a pattern (10.86 us against 8.70 us).
+flops and chain 19 every ``ring_clk`` flop, shifted at 100 MHz. The core chains hold up
+to 1,085 flops, within the derivative's own bound of 1,100 (specification, Derivative:
+eight lanes), against 870 and a bound of 1,000 in the 5-lane block. A pattern shifts for
+as many cycles as the longest chain holds flops, so the chip's scan test takes about 25%
+longer a pattern (10.85 us against 8.70 us).
 
 Derivative figures
 ------------------
 
-Every figure below comes from the derivative's layout of run 034 with the leakage
-recovery of run 038 (final DEF ``da97d97c73433c5a7ba0ec01743c6f1f``), its whole sign-off
-with ``--record`` (run 038), its own checks and ``make lanes8-handoff`` on the same build.
-The recovery swapped 6,039 SLVT cells to LVT in place, so pins, placement and wires are
-run 034's. The 5-lane column repeats the figures given above, those of the ECO's layout
-on release 1.2's routing. Its pin positions, scan chains and read-back slacks come from
-``make handoff`` and the own checks of run 032 on that layout. Pin positions are the
-centres along the edge, from the two LEF views.
+Every figure below comes from the derivative's layout of run 040 (final DEF
+``571897ff3aa0865e7d3e91eb745a30e3``), its whole sign-off with ``--record`` (run 040), its
+own checks and ``make lanes8-handoff`` on the same build. The leakage recovery trimmed 7
+clock buffers to SLVT and swapped 7,208 SLVT cells to LVT in place, so pins, placement and
+wires are those of the routed layout. The 5-lane column repeats the figures given above,
+those of the ECO's layout of run 040. Its pin positions, scan chains and read-back slacks
+come from ``make handoff`` and the own checks of run 040 on that layout. Pin positions are
+the centres along the edge, from the two LEF views.
 
 .. list-table::
    :header-rows: 1
@@ -618,30 +617,30 @@ centres along the edge, from the two LEF views.
    * - die
      - 246.74 x 164.49 um, 40,587 um2
      - 279.57 x 186.38 um, 52,107 um2
-     - run 038, sign-off
+     - run 040, sign-off
    * - core, at (3.024, 2.160) um
      - 240.62 x 160.11 um
      - 273.46 x 182.25 um
      - ``flow/lanes8/config.mk``
    * - west, ``hid_*`` (88 pins, M4)
-     - 26.0 to 82.0 um
-     - 3.8 to 91.4 um
+     - 29.3 to 80.9 um
+     - 8.2 to 90.5 um
      - hand-off LEF
    * - west, ``wgt_*`` (71 pins, M4)
-     - 121.6 to 148.6 um
-     - 96.9 to 173.6 um
+     - 119.2 to 151.4 um
+     - 97.6 to 176.8 um
      - hand-off LEF
    * - east, ``grad_*`` (67 pins, M4)
-     - 53.2 to 86.8 um
-     - 87.8 to 100.1 um
+     - 82.6 to 88.9 um
+     - 89.0 to 113.1 um
      - hand-off LEF
    * - north, ``link_*`` (159 pins, M5)
-     - 54.9 to 181.5 um
-     - 180.8 to 232.4 um, east of the last weight bank (176.9 um)
+     - 56.0 to 177.0 um
+     - 178.9 to 258.6 um, east of the last weight bank (176.9 um)
      - hand-off LEF
    * - south, ``ring_*``, ``scan_*``, resets (78 pins, M5)
-     - 0.8 to 123.8 um
-     - 0.0 to 202.5 um
+     - 0.8 to 123.9 um
+     - 0.8 to 204.7 um
      - hand-off LEF
    * - south, ``clk`` (M5)
      - 123.37 um
@@ -652,105 +651,113 @@ centres along the edge, from the two LEF views.
        ``VSS``
      - 11 columns from x = 14.8 um, rows at y = 18.2, 68.2, 118.2 and 168.2 um, 24
        ``VDD`` and 20 ``VSS``
-     - run 038, sign-off
+     - run 040, sign-off
    * - nearest ``VSS`` column inside the west and east core edges
      - 33 and 8 um
      - 36 and 37 um
-     - run 038, sign-off
+     - run 040, sign-off
    * - power on the workload at TT, estimate
      - 43.9 mW
-     - 61.03 mW
-     - run 038, sign-off
+     - 61.70 mW
+     - run 040, sign-off
    * - static drop on ``VDD`` and ``VSS``, estimate
-     - 1.19% and 0.55%
-     - 0.973% and 0.838%, the worst ``VDD`` point at (53.8, 139.1) um
-     - run 038, sign-off
+     - 1.34% and 0.54%
+     - 1.059% and 0.527%, the worst ``VDD`` point at (34.1, 139.1) um
+     - run 040, sign-off
    * - idle logic power at TT
-     - 1.105 mW
-     - 1.190 mW, under its limit of 1.229 mW
-     - run 038, ``make step-lanes8-idle-power``
+     - 1.127 mW
+     - 1.232 mW, over its limit of 1.229 mW
+     - run 040, ``make step-lanes8-idle-power`` (fails)
    * - ``clk`` insertion and skew, SS
-     - 316.1 and 34.5 ps
-     - 355.2 and 36.7 ps
-     - run 038, ``make step-lanes8-layout-checks``
+     - 340.0 and 35.5 ps
+     - 377.0 and 26.2 ps
+     - run 040, ``make step-lanes8-layout-checks``
    * - ``clk`` insertion and skew, TT
-     - 234.0 and 33.1 ps
-     - 258.4 and 30.7 ps
+     - 249.8 and 31.9 ps
+     - 278.4 and 24.8 ps
      - the same
    * - ``clk`` insertion and skew, FF
-     - 187.3 and 31.7 ps
-     - 204.8 and 27.9 ps
+     - 199.6 and 29.6 ps
+     - 222.6 and 26.3 ps
      - the same
    * - ``ring_clk`` insertion and skew at SS, TT and FF
-     - 91.7 and 0.9, 67.3 and 1.0, 53.5 and 1.2 ps
-     - 67.4 and 1.0, 49.9 and 1.2, 39.8 and 1.4 ps
+     - 80.4 and 1.5, 59.4 and 1.2, 46.9 and 1.2 ps
+     - 77.8 and 1.0, 57.2 and 1.0, 45.2 and 1.1 ps
      - the same
    * - mean ``clk`` arrival at the port registers, SS, TT and FF
-     - 277, 202 and 159 ps
-     - 309, 224 and 176 ps
-     - run 038, sign-off
+     - 296, 216 and 171 ps
+     - 340, 249 and 196 ps
+     - run 040, sign-off
    * - farthest port register from that mean, SS, TT and FF
      - at most 20 ps
-     - 18.2, 13.2 and 11.8 ps, over 578 port registers
-     - run 038, sign-off
+     - 9.8, 10.1 and 10.9 ps, over 583 port registers
+     - run 040, sign-off
    * - worst setup and hold in ``func``, SS
-     - +49.1 and +27.3 ps
-     - +35.7 and +23.7 ps
+     - +60.3 and +29.0 ps
+     - +35.5 and +12.9 ps
      - hand-off read-back
    * - worst setup and hold in ``func``, TT
-     - +156.8 and +14.2 ps
-     - +88.4 and +13.5 ps
+     - +178.4 and +15.2 ps
+     - +108.4 and +11.8 ps
      - hand-off read-back
    * - worst setup and hold in ``func``, FF
-     - +212.1 and +7.6 ps
-     - +100.1 and +6.8 ps, a scan link in the merge unit
-     - hand-off read-back, run 038
+     - +228.3 and +7.8 ps
+     - +120.6 and +5.2 ps, against +6.3 ps at sign-off on the link input
+       ``link_rx_data[9]``
+     - hand-off read-back, run 040
    * - worst setup and hold in ``shift``, SS
-     - +488.2 and +27.3 ps
-     - +435.3 and +23.7 ps
+     - +328.3 and +29.0 ps
+     - +467.3 and +12.9 ps
      - hand-off read-back
    * - ``scan_en`` held on SE pins in the shift SDC
-     - 16,599 pins, 52 clock gates left free
-     - 20,698 pins, 79 clock gates left free
+     - 16,588 pins, 52 clock gates left free
+     - 20,687 pins, 79 clock gates left free
      - hand-off read-back
    * - unconstrained endpoints in ``shift``, all expected
      - 54
      - 81 (79 clock gate SE pins, 2 synchronizer D pins)
      - hand-off read-back
    * - flops a chain, chains 0 to 18
-     - 18 of 870 and one of 866
-     - 18 of 1,086 and one of 1,077
-     - run 038, ``make step-lanes8-scan-shift``
+     - 18 of 870 and one of 855
+     - 18 of 1,085 and one of 1,084
+     - run 040, ``make step-lanes8-scan-shift``
    * - flops in chain 19 (``ring_clk``)
      - 73
      - 73
      - the same
    * - shift cycles a pattern, at 100 MHz
      - 870, 8.70 us
-     - 1,086, 10.86 us
+     - 1,085, 10.85 us
      - from the chains
    * - slice placement, lanes, pitch, slots, rows
      - 5, 20.74 um, 12, 268
      - 8, 20.74 um, 12, 348
-     - run 034, placement log and sites file
+     - run 040, placement log and sites file
    * - slice registers a lane, share within 2 um of their site
      - 1,068, 100%
      - 1,068, 100% in every lane
-     - run 038, ``make step-lanes8-layout-checks``
+     - run 040, ``make step-lanes8-layout-checks``
    * - global routing overflow
-     - 51 tracks
-     - 139 tracks on 125 edges (357 in run 031, 114 in the attempt of run 037, not kept)
-     - run 034, layout
+     - 127 tracks on 114 edges
+     - 275 tracks on 251 edges (357 in run 031, 139 in run 034, 114 in the attempt of run
+       037, not kept)
+     - run 040, layout
 
-At SS the worst setup path in ``func`` runs from the sequencer's pass number into the
-hidden ingress's column group, and the worst hold path is a scan link. At TT and FF the worst setup path starts at the
-logit buffer's read data and ends in lane 1's prefetch register, so its slack rests on the
-memory's typical model and is an estimate, as above.
+At SS the worst setup path in ``func`` runs inside lane 1's accumulator, and sign-off's
+worst hold path at SS runs from ``scan_in[5]`` to the SI pin of its chain's first flop. At
+TT and FF the worst setup path starts at the logit buffer's read data and ends in lane 0's
+prefetch register, so its slack rests on the memory's typical model and is an estimate,
+as above.
 
 Open items
 ----------
 
-* Global routing ends with overflow (see the table), most of it between the lanes and the
-  logit buffer and in the lanes' accumulators. Detailed routing ends with no violation,
-  and sign-off's routing and DRC checks pass.
+* Global routing ends with overflow (see the table), most of it on top-level nets, on the
+  merge unit's nets and in the lanes' accumulators. Detailed routing ends with no
+  violation, and sign-off's routing and DRC checks pass.
+* Idle logic power is 1.232 mW at TT against the derivative's limit of 1.229 mW (run
+  040). The rise against release 1.5's 1.190 mW is in the dynamic power of the clock
+  network that runs while every gate is closed.
+* The hand-off read-back gives hold at FF of 5.2 ps on ``link_rx_data[9]``, where
+  sign-off gives 6.3 ps, under the 6 ps that the flow keeps on input paths.
 * Power, drop and every path through a memory are estimates, as for the 5-lane block.

@@ -1762,8 +1762,9 @@ The data flow at eight lanes gives five concerns:
   buffer stays in the south-east corner with its pins on its west edge, facing the lanes,
   and the wires run east under the stacks, where the band is 95 um high (73 um in the
   5-lane block). The bit-sliced registers end the lanes' write buses in the middle of
-  each column, as in the 5-lane block, whose 51 tracks of overflow lie on these nets and
-  in a lane's accumulator. The derivative's global route is judged on these nets first.
+  each column, as in the 5-lane block, where 62 of the 127 tracks of overflow in run 040
+  lie at top level between the lanes and the east units and 33 in lane 0's accumulator.
+  The derivative's global route is judged on these nets first.
 * Broadcast. The hidden stream and its label sideband leave the west strip registered
   and run 166 um east to lane 7 (104 um at five lanes), bit ``b`` on the same row in
   every lane. The load is eight lane registers a bit. Repair buffers the bus, and the
@@ -1816,12 +1817,11 @@ register's slot, the lanes' share fell to 25 tracks, but the total was 114, with
 scatter below, and the placed WNS was worse (-71.5 ps). With the held rows 0.12 um lower
 it gave 124.
 
-The 139 tracks left lie in the lanes' accumulators and align-and-sum stages (55),
-on the merge unit's nets (30), where its exp2 and log2 fill free rows of the band and the
-weight stacks' pin channels, on top-level nets (28) and in the statistics unit (25),
-whose cells the strip and the held rows push west into the band. Detailed routing ends
-with no violation. Placements that differ only slightly scatter the figure: held rows
-that ended 0.12 um lower gave 172 tracks.
+The 275 tracks left in run 040 lie on top-level nets (109), on the merge unit's nets (53),
+spread along the whole band, in the lanes' accumulators and align-and-sum stages
+(86, 34 of them in lane 4's accumulator), in the lanes' other logic (25) and in the
+statistics unit (2). Detailed routing ends with no violation. Placements that differ only
+slightly scatter the figure: held rows that ended 0.12 um lower gave 172 tracks (run 034).
 
 Weight fill and slice time change with the lane count as in `Weight fill against slice
 time`_. A fill is 2,048 words, 25% of the shortest slice (``N = 32``), and the memory
@@ -1843,22 +1843,22 @@ bank and the merge unit in the north-east corner, about 307 and 319 um from the 
 
    * - Budget
      - Limit
-     - 5-lane block (SS)
+     - 5-lane block (SS, run 040)
      - Derivative estimate (SS)
    * - ``clk`` insertion delay
      - 380 ps
-     - 316.1 ps
+     - 340.0 ps
      - about 345 ps
    * - ``clk`` skew
      - 60 ps
-     - 34.5 ps
+     - 35.5 ps
      - about 35 ps
 
 The estimate adds the longer trunk (about 40 um more of buffered wire on M5 and above,
-about 30 ps at SS) to the 5-lane figure, and assumes that the leaf level absorbs the 25%
-more registers (20,736 against 16,588 in release 1.3's netlist) and the six more
-macros. It is an estimate only, and the routed derivative's extracted figures replace
-it. The macros need 50 ps of input hold each.
+about 30 ps at SS) to the 5-lane figures of release 1.3 (316.1 and 34.5 ps, run 026), and
+assumes that the leaf level absorbs the 25% more registers (20,736 against 16,588 in
+release 1.3's netlist) and the six more macros. It is an estimate only, and the routed
+derivative's extracted figures replace it. The macros need 50 ps of input hold each.
 
 On the first full pass (run 031) the extracted tree had 355.7 ps of insertion delay and
 36.5 ps of skew at SS, 265.2 and 34.6 ps at TT, and 213.9 and 35.1 ps at FF.
@@ -1990,7 +1990,9 @@ DEFs), which the cell count does not see.
 On the closed layout (run 035) it gives 1.231 mW, 1 uW above the limit as then derived
 (1.23 mW), with 1,046.1 uW of dynamic power and 185.3 uW of leakage, where 8.3% of the
 cells are SLVT. After the leakage recovery below (run 038) it gives 1.190 mW, with the
-same dynamic power and 144.1 uW of leakage.
+same dynamic power and 144.1 uW of leakage. On the layout of run 040, after the same
+recovery, it gives 1.232 mW, 2.6 uW above the limit, with 1,086.3 uW of dynamic power and
+145.4 uW of leakage.
 
 Leakage recovery
 ----------------
@@ -2120,12 +2122,12 @@ Scan
 ----
 
 The derivative keeps the 5-lane block's 20 chains (19 in ``clk`` and the ring's), so the
-scan ports and the testbench's scan connection stay as they are. Its layout has 20,698
-scan flops, 20,625 of them in ``clk``. Spread over the 19 core chains that is 1,086
-flops a chain (18 chains of 1,086 and one of 1,077), above the 5-lane bound of 1,000
-(`Clocks, resets and modes`_), which only more scan ports would keep. The derivative's
+scan ports and the testbench's scan connection stay as they are. Its layout of run 040
+has 20,687 scan flops, 20,614 of them in ``clk``. Spread over the 19 core chains that is
+1,085 flops a chain (18 chains of 1,085 and one of 1,084), above the 5-lane bound of
+1,000 (`Clocks, resets and modes`_), which only more scan ports would keep. The derivative's
 bound is the core chain's length rounded up to a whole hundred flops, 1,100 flops a
-chain. The 19 core chains may then hold 20,900 flops, 275 more than now.
+chain. The 19 core chains may then hold 20,900 flops, 286 more than now.
 
 A pattern shifts for as many cycles as the longest chain holds flops, and the unload of
 one pattern overlaps the load of the next. At the shift clock of 100 MHz the bound costs
@@ -2139,8 +2141,8 @@ one pattern overlaps the load of the next. At the shift clock of 100 MHz the bou
      - 5-lane block
      - Derivative
    * - scan flops in ``clk``
-     - 16,526
-     - 20,625
+     - 16,515
+     - 20,614
    * - bound on a chain
      - 1,000 flops
      - 1,100 flops
@@ -2149,7 +2151,7 @@ one pattern overlaps the load of the next. At the shift clock of 100 MHz the bou
      - 1,100 cycles, 11.0 us
    * - longest chain in the layout
      - 870 flops (8.70 us)
-     - 1,086 flops (10.86 us)
+     - 1,085 flops (10.85 us)
 
 The floorplan check holds the 5-lane block to 1,000 flops a chain (``make
 step-floorplan`` and ``step-floorplan-final``) and the derivative to 1,100 (``make
