@@ -5,12 +5,20 @@
 # come within a few ps of extraction, so the branches are evened out on them
 # here, before any hold repair. Each memory is first fed one level higher up
 # the tree; then every clock gate or leaf driver whose sinks all come early gets
-# a delay buffer in front of it, a round at a time, until every sink lies in a
-# window below the latest one.
+# a delay buffer, a round at a time, until every sink lies in a window below the
+# latest one.
 set ::balance_window_ps 24.0
 set ::balance_rounds 6
 set ::balance_lead_ps 8.0
 set ::balance_delay_ps 24.0
+# A gated branch's delay buffer goes in front of its gate's clock input, or,
+# with CLOCK_BALANCE_GATE_DELAY = behind and a gate on the free clock, between
+# the gate and its branch, where it stops with the branch whenever the gate is
+# closed. Below another gate it stops with that gate anyway.
+set ::balance_gate_delay [expr {[info exists ::env(CLOCK_BALANCE_GATE_DELAY)] ? $::env(CLOCK_BALANCE_GATE_DELAY) : "front"}]
+if {$::balance_gate_delay ni {front behind}} {
+  error "clock balance: CLOCK_BALANCE_GATE_DELAY is $::balance_gate_delay, not front or behind"
+}
 
 proc balance_is_sink {iterm} {
   set inst [$iterm getInst]
@@ -82,6 +90,19 @@ proc balance_spans {} {
       }
     }
   }
+}
+
+# A clock gate on the free clock: no gate above it in the tree.
+proc balance_free_gate {node} {
+  global balance_parent
+  set block [ord::get_db_block]
+  if {![string match ICG* [[[$block findInst $node] getMaster] getName]]} { return 0 }
+  set ancestor $balance_parent($node)
+  while {$ancestor ne ""} {
+    if {[string match ICG* [[[$block findInst $ancestor] getMaster] getName]]} { return 0 }
+    set ancestor $balance_parent($ancestor)
+  }
+  return 1
 }
 
 proc balance_new_clock_net {inst pin} {
@@ -164,11 +185,25 @@ proc clock_balance {clock} {
     foreach node $chosen { dict set before $node $balance_low($node) }
     global_route -start_incremental
     foreach node $chosen {
-      lassign [[$block findInst $node] getLocation] x y
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $node/$balance_input($node)] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name clock_delay -net_name clock_delay
-      balance_new_clock_net $node $balance_input($node)
+      set inst [$block findInst $node]
+      lassign [$inst getLocation] x y
+      if {$::balance_gate_delay eq "behind" && [balance_free_gate $node]} {
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins $node/GCLK]] -filter "direction == input"]
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_delay -net_name clock_delay
+        # The gate's net now feeds the delay buffer alone, and the buffer the branch.
+        set gate_net [[$inst findITerm GCLK] getNet]
+        $gate_net setSigType CLOCK
+        set fed [lmap iterm [$gate_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {[llength $fed] != 1} { error "clock balance: $node feeds [llength $fed] pins after its delay buffer went in" }
+        [[[[lindex $fed 0] getInst] findITerm Y] getNet] setSigType CLOCK
+      } else {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $node/$balance_input($node)] \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+          -buffer_name clock_delay -net_name clock_delay
+        balance_new_clock_net $node $balance_input($node)
+      }
     }
     detailed_placement
     global_route -end_incremental

@@ -54,6 +54,11 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_ROOT)/flow/cts.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/flow/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# The balance delay of a branch whose gate takes the free clock goes between the
+# gate and the branch, so that it stops with the branch while the gate is closed,
+# and the free-running part of the tree keeps only the delays of the free
+# registers and memories.
+export CLOCK_BALANCE_GATE_DELAY = behind
 # Skew is bounded here, or the tree builder spends it on timing.
 export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -max_skew 40 -max_sink_slew 55
 # Every scan link is a direct QN to SI path with 10 to 15 ps of hold slack at
