@@ -128,14 +128,15 @@ step-lanes8-layout-checks:
 	CLOCK_TREE_OUT=$(LANES8_DIR)/clock_tree scripts/clock_tree_report $(LANES8_FLOW)/5_4_leakage.def || status=1; \
 	exit $$status
 
-# The swap check must fail on a swapped DEF with one logic cell moved by a site.
+# The swap check, given the stage's report as the layout checks give it, must fail
+# on a swapped DEF with one logic cell moved by a site, and on that alone.
 lanes8-swap-check-test:
 	awk '!done && /_ASAP7_75t_L \+ PLACED \( / && !/FILLER|DECAP|TAPCELL/ { \
 	  match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
 	  $$0 = substr($$0, 1, RSTART + 8) (x + 54) substr($$0, RSTART + RLENGTH); done = 1 } { print }' \
 	  $(LANES8_FLOW)/5_4_leakage.def > $(LANES8_DIR)/swap_moved.def
 	diff $(LANES8_FLOW)/5_4_leakage.def $(LANES8_DIR)/swap_moved.def | head -4 || true
-	! scripts/swap_check $(LANES8_FLOW)/5_route.def $(LANES8_DIR)/swap_moved.def
+	! scripts/swap_check --report $(LANES8_REPORTS)/5_4_leakage.rpt $(LANES8_FLOW)/5_route.def $(LANES8_DIR)/swap_moved.def
 	rm $(LANES8_DIR)/swap_moved.def
 
 step-lanes8-scan-shift: lanes8-copy
