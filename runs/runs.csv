@@ -38,3 +38,4 @@ run,configuration,stage reached,lanes,wns_ps,tns_ps,hold,overflow,drc,cell_area_
 038-lanes8-leakage-recovery,xent_shard-lanes8,signoff,8,35.7,0,+6.8 ps at FF (sign-off); 0 violations,139,0,17366,"run 034 layout with the leakage recovery stage: 6039 of 9673 SLVT cells swapped to LVT, none moved; whole sign-off with --record passes, 61.03 mW; idle power 1.190 mW against 1.229; clock 355.2 ps and 36.7 ps at SS as before"
 039-release-1.5,xent_shard and xent_shard-eco and xent_shard-lanes8,signoff,5 and 8,35.7,0,+6.8 ps at FF (sign-off); 0 violations,139,0,17366,"make signoff SIGNOFF_FLAGS=--release on a fresh clone of 31afcb4 in 157 minutes: SIGNOFF PASS on all three with the release bars and records equal; all 30 steps pass; all three final DEFs equal their recorded runs"
 040-port-mends,xent_shard and xent_shard-eco and xent_shard-lanes8,signoff,5 and 8,60.3,0,+7.8 ps at FF (5-lane); +6.3 ps at FF (derivative); 0 violations,127 and 275,0,13875,"new layouts of the mended RTL (commit 1845565) at 8 and 7 threads; make signoff SIGNOFF_FLAGS=--record on the build, inputs of 926e40d: SIGNOFF PASS on all three, 30 of 31 steps, the derivative's idle power 1.232 mW against 1.229 fails; derivative setup +35.5 ps, 61.70 mW, clock 377.0 ps at SS after trimming 7 buffers to SLVT"
+041-lanes8-gate-delays,xent_shard-lanes8,signoff,8,35.4,0,+7.0 ps at FF (sign-off); 0 violations,2533,0,17401,"derivative rebuilt at 7 threads with the balance delays of the 15 first-level gates behind them (22 delay buffers on the free clock against 37); the derivative's 11 steps of make signoff with --record on inputs of b144a86: SIGNOFF PASS and every own check passes; idle power 1.212 mW against 1.229; 61.62 mW; clock 377.9 ps at SS after trimming 7 buffers; 5-lane final DEFs unchanged"

@@ -31,16 +31,16 @@ xent_shard-eco,timed_endpoints,69264
 xent_shard-eco,wire_length_um,666932
 xent_shard-lanes8,bench_lane_macs_per_cycle,4
 xent_shard-lanes8,bench_merge_latency_cycles,37
-xent_shard-lanes8,cell_area_um2,17389.3
+xent_shard-lanes8,cell_area_um2,17401.1
 xent_shard-lanes8,core_area_um2,49837.4
 xent_shard-lanes8,die_area_um2,52106.9
 xent_shard-lanes8,excepted_endpoints,496
 xent_shard-lanes8,exceptions,14
-xent_shard-lanes8,hold_slack_ns,0.006267
+xent_shard-lanes8,hold_slack_ns,0.007003
 xent_shard-lanes8,max_delays_ns,0.952
 xent_shard-lanes8,period_ns,0.952
-xent_shard-lanes8,power_mw,61.696
-xent_shard-lanes8,setup_slack_ns,0.035475
+xent_shard-lanes8,power_mw,61.6156
+xent_shard-lanes8,setup_slack_ns,0.035429
 xent_shard-lanes8,synth_cells,103783
 xent_shard-lanes8,timed_endpoints,86578
-xent_shard-lanes8,wire_length_um,1.02335e+06
+xent_shard-lanes8,wire_length_um,1.02421e+06
