@@ -167,18 +167,19 @@ The 5-lane steps were not run again: their layouts are run 040's byte for byte, 
 Layout figures
 --------------
 
-=========================  ==================  ==================
-Figure                     derivative, 040     derivative, 041
-=========================  ==================  ==================
-idle logic power, TT       1.232 mW            1.212 mW
-clock insertion, SS        377.0 ps            377.9 ps
-clock skew, SS             26.2 ps             33.3 ps
-setup, SS / hold, FF       +35.5 / +6.3 ps     +35.4 / +7.0 ps
-power on the workload, TT  61.70 mW            61.62 mW
-cell area, wire length     17,389 um2, 1.023 m 17,401 um2, 1.024 m
-global route overflow      275 tracks          2,533 tracks
-router DRC                 0                   0
-=========================  ==================  ==================
+=========================  ====================  ====================
+Figure                     derivative, 040       derivative, 041
+=========================  ====================  ====================
+idle logic power, TT       1.232 mW              1.212 mW
+clock insertion, SS        377.0 ps              377.9 ps
+clock skew, SS             26.2 ps               33.3 ps
+setup, SS / hold, FF       +35.5 / +6.3 ps       +35.4 / +7.0 ps
+power on the workload, TT  61.70 mW              61.62 mW
+cell area                  17,389 um2            17,401 um2
+wire length                1.023 m               1.024 m
+global route overflow      275 tracks            2,533 tracks
+router DRC                 0                     0
+=========================  ====================  ====================
 
 The global router's last report gives 2,533 tracks on 2,367 edges over its adjusted
 capacity: 860 on top-level nets, 455 on the merge unit's, 177 on the statistics unit's,
