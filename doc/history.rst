@@ -8,7 +8,7 @@ added padding tokens as an ECO on release 1.2's routed layout, release 1.4 added
 8-lane derivative beside them, and release 1.5 recovers the derivative's leakage on its
 routed layout. Each release is one commit, and its record in ``runs/`` gives the release
 run on a fresh clone of it. Since release 1.5 the RTL is mended at three ports, and all
-three layouts are new (run 040). No release run has been made of it yet.
+three layouts are new (runs 040 and 041). No release run has been made of it yet.
 
 Releases
 ========
@@ -42,12 +42,14 @@ runs follow the ``chip0`` and ``groups`` tests in those two runs.
 The three layouts were built anew (``runs/040-port-mends.rst``): the base layout of the
 committed RTL, release 1.3's ECO on it (27 cells, the same script), and the derivative
 with its leakage recovery, which now also trims the clock tree's late sub-branches to
-SLVT (7 buffers, latest sink 388.6 to 376.9 ps). ``make signoff
-SIGNOFF_FLAGS=--record`` ran on that build and gave SIGNOFF PASS on all three
-configurations. 30 of its 31 steps passed: the derivative's idle logic power is 1.232 mW
-against its limit of 1.229 mW, so the derivative is not signed off and the
-``lanes8_idle_power`` row is open again. The 5-lane layouts passed every check of the
-run.
+SLVT. ``make signoff SIGNOFF_FLAGS=--record`` ran on that build and gave SIGNOFF PASS on
+all three configurations, and the 5-lane layouts passed every check of the run. The
+derivative's idle logic power was over its limit, because nine balance delays in front
+of first-level clock gates ran with every gate closed. The derivative's clock balance now
+puts those delays behind the gates, and its new layout (``runs/041-lanes8-gate-delays.rst``)
+draws 1.212 mW against 1.229 mW. Its steps of ``make signoff`` with ``--record`` passed,
+with SIGNOFF PASS, setup +35.4 ps at SS and hold +7.0 ps at FF. The 5-lane layouts of
+that build are run 040's byte for byte.
 
 The register-crossing hold check now reads a STATUS that changes inside the read window,
 fails on a read-data register reloaded while the ring side samples it, and is a step of
@@ -264,15 +266,8 @@ figures of the list above and of the targets table in the README.
 Open
 ----
 
-Three rows of ``signoff/pending`` are open. The overflow rows are no check that fails,
-and detailed routing ends with no violation in both layouts. The idle-power row is an own
-check that fails.
-
-- ``lanes8_idle_power``: 1.232 mW at TT on run 040's derivative against 1.229 mW. The
-  dynamic part rose from 1.046 to 1.086 mW against run 038's layout and the leakage from
-  0.144 to 0.145 mW. With every gate closed the dynamic part is the free-running clock
-  network, whose insertion grew from 355.2 to 377.0 ps at SS on the new tree. No fix
-  was tried.
+Two rows of ``signoff/pending`` are open. They are no check that fails, and detailed
+routing ends with no violation in both layouts.
 
 - ``global_route_overflow``: 127 tracks on 114 edges on the base layout of run 040, 62
   of them top level between the lanes and the east units and 33 along lane 0's
@@ -281,13 +276,15 @@ check that fails.
   a placement density of 56% (103 to 35 tracks, run 016) and the accumulator's slice
   columns folded from the east end of each lane (35 to 27, run 017). The new placement
   of the mended RTL was not worked on.
-- ``lanes8_global_route_overflow``: 275 tracks on 251 edges on run 040's derivative, 109
-  top level, 53 on the merge unit's nets and 111 in the lanes. Run 034's placement had
-  139 after three attempts (runs 033, 034 and 037; the third was not kept), and two
-  placements that differ by 0.12 um in the held rows gave 139 and 172 tracks.
+- ``lanes8_global_route_overflow``: 2,533 tracks on 2,367 edges on run 041's derivative,
+  860 top level, 455 on the merge unit's nets, 177 on the statistics unit's and 1,024 in
+  the lanes; the router stopped its extra iterations after the second, where run 040's
+  tree gave 275 after the fifth. Run 034's placement had 139 after three attempts (runs
+  033, 034 and 037; the third was not kept), and two placements that differ by 0.12 um in
+  the held rows gave 139 and 172 tracks. Run 041's layout was not worked on.
 
-A release run on a fresh clone of the mended RTL has not been made. Run 040's sign-off
-ran on the build in which its layouts were made.
+A release run on a fresh clone of the mended RTL has not been made. Runs 040 and 041
+signed off on the build in which their layouts were made.
 
 Known weaknesses
 ================
@@ -406,7 +403,12 @@ Each of these is within its limit.
   clean route leaves, and rely on make stopping at a route stage that fails.
 - The 5-lane idle logic power is 1.128 mW on the base layout and 1.127 mW on the ECO's,
   against its limit of 1.13 mW (1.105 mW on release 1.2's layout), and the derivative's
-  latest clock sink is at 377.0 ps against 380 ps after the trim.
+  latest clock sink is at 377.9 ps against 380 ps after the trim.
+- The derivative's clock tree, from the tree builder on the mended RTL's placement, is
+  deeper than release 1.5's (paths of 6 to 9 buffers against 5 to 8, 15 BUFx12 on the
+  free clock against 7). Its settings were not tried.
+- The derivative's hand-off read-back gives hold at FF 0.5 ps under sign-off's (6.5
+  against 7.0 ps) and names no endpoint.
 - ``make idle-power-split``, whose table in the specification derives the derivative's
   limit of 1.229 mW from release 1.4's 5-lane layout, was not run on the new layouts,
   so that table is not theirs.

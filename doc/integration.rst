@@ -469,13 +469,12 @@ The derivative is the block at ``LANES = 8``, added in release 1.4. Its function
 ports, clocks, modes, SDC and port budgets are release 1.3's, so everything above holds
 for it except the layout figures named in this section. It is built from its own copy of
 the sources and its own layout settings (specification, Derivative: eight lanes). Its layout
-of run 040 passes sign-off and every own check but one: its idle logic power is 1.232 mW
-against its limit of 1.229 mW, so it is not signed off (see Open items below).
+of run 041 passes sign-off and every own check.
 
 A chip team that places the derivative in place of the 5-lane block changes the outline
 and the pin positions, loads six more memories of the same kinds, analyses the drop on
 its own bump array, budgets the boundary against a later clock arrival, and allows for
-longer scan shifts. Every figure of its layout of run 040 is in `Derivative figures`_.
+longer scan shifts. Every figure of its layout of run 041 is in `Derivative figures`_.
 
 Views of the derivative
 -----------------------
@@ -576,8 +575,10 @@ Clock tree
 ----------
 
 The tree is built as in the 5-lane block, with the memory clock pins on the register
-tree and the gated branches balanced to one window. The root stays at the pin in the
-middle of the south edge. The farthest sinks are lane 0's upper weight bank and the merge
+tree and the gated branches balanced to one window. Where a branch under a gate that
+takes the free clock needs a delay buffer, it stands behind the gate, so the free-running
+part of the tree holds only the delays of the free registers and memories. The root
+stays at the pin in the middle of the south edge. The farthest sinks are lane 0's upper weight bank and the merge
 unit in the north-east corner, about 307 and 319 um from the root (specification, Clock
 tree at eight lanes). Insertion delay is therefore larger, and the mean ``clk`` arrival
 at the port registers is later. The port budgets count from that mean arrival, so a
@@ -597,14 +598,15 @@ longer a pattern (10.85 us against 8.70 us).
 Derivative figures
 ------------------
 
-Every figure below comes from the derivative's layout of run 040 (final DEF
-``571897ff3aa0865e7d3e91eb745a30e3``), its whole sign-off with ``--record`` (run 040), its
+Every figure of the derivative below comes from its layout of run 041 (final DEF
+``b34f8807d2ac59a8a07aab4e295dfefa``), its whole sign-off with ``--record`` (run 041), its
 own checks and ``make lanes8-handoff`` on the same build. The leakage recovery trimmed 7
-clock buffers to SLVT and swapped 7,208 SLVT cells to LVT in place, so pins, placement and
+clock buffers to SLVT and swapped 7,480 SLVT cells to LVT in place, so pins, placement and
 wires are those of the routed layout. The 5-lane column repeats the figures given above,
-those of the ECO's layout of run 040. Its pin positions, scan chains and read-back slacks
-come from ``make handoff`` and the own checks of run 040 on that layout. Pin positions are
-the centres along the edge, from the two LEF views.
+those of the ECO's layout of run 040; its pin positions, scan chains and read-back slacks
+come from ``make handoff`` and the own checks of run 040 on that layout. The Source column
+names the check or view that gives each figure. Pin positions are the centres along the
+edge, from the two LEF views.
 
 .. list-table::
    :header-rows: 1
@@ -617,7 +619,7 @@ the centres along the edge, from the two LEF views.
    * - die
      - 246.74 x 164.49 um, 40,587 um2
      - 279.57 x 186.38 um, 52,107 um2
-     - run 040, sign-off
+     - sign-off
    * - core, at (3.024, 2.160) um
      - 240.62 x 160.11 um
      - 273.46 x 182.25 um
@@ -651,63 +653,63 @@ the centres along the edge, from the two LEF views.
        ``VSS``
      - 11 columns from x = 14.8 um, rows at y = 18.2, 68.2, 118.2 and 168.2 um, 24
        ``VDD`` and 20 ``VSS``
-     - run 040, sign-off
+     - sign-off
    * - nearest ``VSS`` column inside the west and east core edges
      - 33 and 8 um
      - 36 and 37 um
-     - run 040, sign-off
+     - sign-off
    * - power on the workload at TT, estimate
      - 43.9 mW
-     - 61.70 mW
-     - run 040, sign-off
+     - 61.62 mW
+     - sign-off
    * - static drop on ``VDD`` and ``VSS``, estimate
      - 1.34% and 0.54%
-     - 1.059% and 0.527%, the worst ``VDD`` point at (34.1, 139.1) um
-     - run 040, sign-off
+     - 1.059% and 0.588%, the worst ``VDD`` point at (34.1, 139.1) um
+     - sign-off
    * - idle logic power at TT
      - 1.127 mW
-     - 1.232 mW, over its limit of 1.229 mW
-     - run 040, ``make step-lanes8-idle-power`` (fails)
+     - 1.212 mW, against its limit of 1.229 mW
+     - ``make step-lanes8-idle-power``
    * - ``clk`` insertion and skew, SS
      - 340.0 and 35.5 ps
-     - 377.0 and 26.2 ps
-     - run 040, ``make step-lanes8-layout-checks``
+     - 377.9 and 33.3 ps
+     - ``make step-lanes8-layout-checks``
    * - ``clk`` insertion and skew, TT
      - 249.8 and 31.9 ps
-     - 278.4 and 24.8 ps
+     - 277.3 and 27.2 ps
      - the same
    * - ``clk`` insertion and skew, FF
      - 199.6 and 29.6 ps
-     - 222.6 and 26.3 ps
+     - 223.3 and 29.0 ps
      - the same
    * - ``ring_clk`` insertion and skew at SS, TT and FF
      - 80.4 and 1.5, 59.4 and 1.2, 46.9 and 1.2 ps
-     - 77.8 and 1.0, 57.2 and 1.0, 45.2 and 1.1 ps
+     - 78.1 and 1.1, 57.3 and 1.1, 45.2 and 1.1 ps
      - the same
    * - mean ``clk`` arrival at the port registers, SS, TT and FF
      - 296, 216 and 171 ps
-     - 340, 249 and 196 ps
-     - run 040, sign-off
+     - 335, 245 and 194 ps
+     - sign-off
    * - farthest port register from that mean, SS, TT and FF
      - at most 20 ps
-     - 9.8, 10.1 and 10.9 ps, over 583 port registers
-     - run 040, sign-off
+     - 12.3, 10.7 and 10.6 ps, over 583 port registers
+     - sign-off
    * - worst setup and hold in ``func``, SS
      - +60.3 and +29.0 ps
-     - +35.5 and +12.9 ps
+     - +35.4 and +18.3 ps
      - hand-off read-back
    * - worst setup and hold in ``func``, TT
      - +178.4 and +15.2 ps
-     - +108.4 and +11.8 ps
+     - +88.8 and +13.0 ps
      - hand-off read-back
    * - worst setup and hold in ``func``, FF
      - +228.3 and +7.8 ps
-     - +120.6 and +5.2 ps, against +6.3 ps at sign-off on the link input
-       ``link_rx_data[9]``
-     - hand-off read-back, run 040
+     - +101.5 and +6.5 ps, against +7.0 ps at sign-off on the weight input
+       ``wgt_data[34]``
+     - hand-off read-back
    * - worst setup and hold in ``shift``, SS
      - +328.3 and +29.0 ps
-     - +467.3 and +12.9 ps
+     - +470.0 and +18.3 ps
      - hand-off read-back
    * - ``scan_en`` held on SE pins in the shift SDC
      - 16,588 pins, 52 clock gates left free
@@ -720,7 +722,7 @@ the centres along the edge, from the two LEF views.
    * - flops a chain, chains 0 to 18
      - 18 of 870 and one of 855
      - 18 of 1,085 and one of 1,084
-     - run 040, ``make step-lanes8-scan-shift``
+     - ``make step-lanes8-scan-shift``
    * - flops in chain 19 (``ring_clk``)
      - 73
      - 73
@@ -732,22 +734,22 @@ the centres along the edge, from the two LEF views.
    * - slice placement, lanes, pitch, slots, rows
      - 5, 20.74 um, 12, 268
      - 8, 20.74 um, 12, 348
-     - run 040, placement log and sites file
+     - placement log and sites file
    * - slice registers a lane, share within 2 um of their site
      - 1,068, 100%
      - 1,068, 100% in every lane
-     - run 040, ``make step-lanes8-layout-checks``
+     - ``make step-lanes8-layout-checks``
    * - global routing overflow
      - 127 tracks on 114 edges
-     - 275 tracks on 251 edges (357 in run 031, 139 in run 034, 114 in the attempt of run
-       037, not kept)
-     - run 040, layout
+     - 2,533 tracks on 2,367 edges (357 in run 031, 139 in run 034, 114 in the attempt of run
+       037, not kept, 275 in run 040)
+     - layout
 
-At SS the worst setup path in ``func`` runs inside lane 1's accumulator, and sign-off's
-worst hold path at SS runs from ``scan_in[5]`` to the SI pin of its chain's first flop. At
-TT and FF the worst setup path starts at the logit buffer's read data and ends in lane 0's
-prefetch register, so its slack rests on the memory's typical model and is an estimate,
-as above.
+At SS the worst setup path in ``func`` runs from lane 7's hidden register into its
+multiplier, and sign-off's worst hold path at SS and TT is a scan link from lane 0 into
+lane 1. At TT and FF the worst setup path starts at the logit buffer's read data and ends
+in lane 1's prefetch register, so its slack rests on the memory's typical model and is an
+estimate, as above.
 
 Open items
 ----------
@@ -755,9 +757,7 @@ Open items
 * Global routing ends with overflow (see the table), most of it on top-level nets, on the
   merge unit's nets and in the lanes' accumulators. Detailed routing ends with no
   violation, and sign-off's routing and DRC checks pass.
-* Idle logic power is 1.232 mW at TT against the derivative's limit of 1.229 mW (run
-  040). The rise against release 1.5's 1.190 mW is in the dynamic power of the clock
-  network that runs while every gate is closed.
-* The hand-off read-back gives hold at FF of 5.2 ps on ``link_rx_data[9]``, where
-  sign-off gives 6.3 ps, under the 6 ps that the flow keeps on input paths.
+* The latest clock sink arrives at 377.9 ps at SS, 2.1 ps under the 380 ps limit.
+* The hand-off read-back gives hold at FF of 6.5 ps, 0.5 ps under sign-off's 7.0 ps on
+  ``wgt_data[34]``; the read-back names no endpoint.
 * Power, drop and every path through a memory are estimates, as for the 5-lane block.

@@ -1817,11 +1817,14 @@ register's slot, the lanes' share fell to 25 tracks, but the total was 114, with
 scatter below, and the placed WNS was worse (-71.5 ps). With the held rows 0.12 um lower
 it gave 124.
 
-The 275 tracks left in run 040 lie on top-level nets (109), on the merge unit's nets (53),
-spread along the whole band, in the lanes' accumulators and align-and-sum stages
-(86, 34 of them in lane 4's accumulator), in the lanes' other logic (25) and in the
-statistics unit (2). Detailed routing ends with no violation. Placements that differ only
-slightly scatter the figure: held rows that ended 0.12 um lower gave 172 tracks (run 034).
+The 2,533 tracks left in run 041 lie on top-level nets (860), on the merge unit's nets
+(455), on the statistics unit's (177), in the lanes' accumulators and align-and-sum stages
+(637) and in the lanes' other logic (387). The global router stopped its extra iterations
+after the second, and every edge over its adjusted capacity has free tracks; its tightest
+area is at 104% of what detailed routing can fill. Detailed routing ends with no
+violation. Placements and trees that differ only slightly scatter the figure: held rows
+that ended 0.12 um lower gave 172 tracks (run 034), and run 040's tree, whose
+first-level gates had their delays in front of them, gave 275.
 
 Weight fill and slice time change with the lane count as in `Weight fill against slice
 time`_. A fill is 2,048 words, 25% of the shortest slice (``N = 32``), and the memory
@@ -1832,7 +1835,12 @@ Clock tree at eight lanes
 
 The tree is built as in `Clock tree`_: the 19 macro clock pins are held off the net and
 each gets its own BUFx12 from the nearest leaf once the register tree stands, and the
-gated branches are balanced to the same 24 ps window. The root is at the middle of the
+gated branches are balanced to the same 24 ps window. One thing differs: where the
+balance delays a branch under one of the 15 gates that take the free clock, its BUFx2
+stands between the gate and the branch rather than in front of the gate's clock input
+(``CLOCK_BALANCE_GATE_DELAY = behind`` in ``flow/lanes8/config.mk``), so that it stops
+with the branch while the gate is closed (`Idle power at eight lanes`_). A gate below
+another gate keeps the buffer in front, where it stops with the outer gate. The root is at the middle of the
 south edge, which lies in lane 6's column. The farthest sinks are lane 0's upper weight
 bank and the merge unit in the north-east corner, about 307 and 319 um from the root
 (Manhattan), against about 269 and 283 um in the 5-lane block.
@@ -1980,19 +1988,13 @@ The derivative's limit is the 5-lane limit scaled by the same ratio, 1.13 x
 
 .. End of the generated table.
 
-On the first full pass (run 031) ``make step-lanes8-idle-power`` gives 1.261 mW, above
-the limit. The clock pins, the gates and the tree come to 1,056.0 uW against the
-estimate's 1,047.9 uW, and the registers leak 60.8 uW as estimated. The other logic leaks
-137.8 uW, 1.95 times the 5-lane block's 70.5 uW for 1.28 times the cells. Its layout has
-three times as many SLVT cells as the 5-lane block's (24,910 against 8,331 in the final
-DEFs), which the cell count does not see.
-
-On the closed layout (run 035) it gives 1.231 mW, 1 uW above the limit as then derived
-(1.23 mW), with 1,046.1 uW of dynamic power and 185.3 uW of leakage, where 8.3% of the
-cells are SLVT. After the leakage recovery below (run 038) it gives 1.190 mW, with the
-same dynamic power and 144.1 uW of leakage. On the layout of run 040, after the same
-recovery, it gives 1.232 mW, 2.6 uW above the limit, with 1,086.3 uW of dynamic power and
-145.4 uW of leakage.
+On the layout of run 041, after the leakage recovery below, ``make
+step-lanes8-idle-power`` gives 1.212 mW, 16.6 uW under the limit, with 1,065.0 uW of
+dynamic power and 147.4 uW of leakage. With every gate closed the dynamic part is the
+free-running tree and the free registers' clock pins. The balance puts the delays of the
+first-level gates' branches behind those gates (`Clock tree at eight lanes`_), so the
+free clock drives only the 22 delay buffers of the free registers' leaves and memories
+(35.6 uW). ``runs/041-lanes8-gate-delays.rst`` gives the split by buffer kind.
 
 Leakage recovery
 ----------------
@@ -2039,10 +2041,9 @@ the 380 ps insertion limit) has the LVT buffers that feed it swapped to their SL
 from its leaf buffer up to the last buffer none of whose sinks arrives more than 12 ps
 earlier (``CLOCK_TRIM_WINDOW``). The rest of the tree stays as routed. The stage fails if
 a sink still arrives later than 378 ps, after the trim or at the end, or if the trim
-leaves hold at FF more than 0.5 ps worse. On run 040's layout the latest sink arrived at
-388.6 ps, under a sub-branch of lane 5's gate that the tree builder fed through four
-levels of BUFx4 and BUFx8 buffers. The trim took 7 buffers there and in lane 1 to SLVT,
-and the latest sink came to 376.9 ps with setup (52.6 ps) and hold (6.3 ps) unchanged.
+leaves hold at FF more than 0.5 ps worse. On run 041's layout the latest sink arrived at
+380.5 ps, and the trim took 7 buffers to SLVT; the latest sink came to 377.8 ps with setup
+(52.1 ps) and hold (7.4 ps) unchanged.
 
 Each swap must leave every setup path at least 35 ps at SS on the view above
 (``LEAKAGE_SETUP_KEEP``). That is 5 ps over the 30 ps that sign-off must keep, which covers
@@ -2122,7 +2123,7 @@ Scan
 ----
 
 The derivative keeps the 5-lane block's 20 chains (19 in ``clk`` and the ring's), so the
-scan ports and the testbench's scan connection stay as they are. Its layout of run 040
+scan ports and the testbench's scan connection stay as they are. Its layout of run 041
 has 20,687 scan flops, 20,614 of them in ``clk``. Spread over the 19 core chains that is
 1,085 flops a chain (18 chains of 1,085 and one of 1,084), above the 5-lane bound of
 1,000 (`Clocks, resets and modes`_), which only more scan ports would keep. The derivative's
