@@ -164,6 +164,11 @@ The own checks:
 The 5-lane steps were not run again: their layouts are run 040's byte for byte, and run
 040's sign-off of them stands.
 
+CI (``.ci/run`` on a fresh clone of ``b144a86``, empty home folder) passed its 16 steps in
+1,604 s. Its routed DEFs of the base layout and of the derivative
+(``3bfa841de3f064a9d5877ca1d3fb5d01``, ``3d28d4c3ae3655f1edaf2428d2c555cd``) equal this
+build's.
+
 Layout figures
 --------------
 
@@ -216,4 +221,4 @@ Not checked
 - The hand-off read-back's hold at FF (6.5 ps) is 0.5 ps under sign-off's; the read-back
   does not name its endpoint.
 - The 5-lane steps of ``make signoff`` were not run on this build, and no release run
-  was made on a fresh clone.
+  was made on a fresh clone; CI's fresh clone went through detailed routing only.
